@@ -1,0 +1,181 @@
+source flow/btag_top/setup.tcl
+
+# DESIGN
+read_asap7_lefs fakeram7_64x256
+read_lef $engine_views/cone_engine.lef
+read_top_libs
+read_verilog $build/synth.v
+link_design btag_top
+set_asap7_dont_use
+set_asap7_rc
+set_mesh_rc
+
+# SCAN FLOPS
+# Synchronizer flops stay out of the chains, so they go back to plain flops after the swap.
+swap_scan_flops scan_en
+set synchronizers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *_sync* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt
+  [$inst findITerm SE] disconnect
+  set nets {}
+  foreach pin {CLK D QN} { lappend nets $pin [[$inst findITerm $pin] getNet] }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$vt] $name]
+  foreach {pin net} $nets { [$flop findITerm $pin] connect $net }
+  incr synchronizers
+}
+puts "scan swap: $synchronizers synchronizer flops kept plain"
+read_sdc_strict constraints/btag_top.func.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
+
+# DIE FROM THE ENGINE OUTLINE
+# Macro corners go on a grid of 0.432 um in x and 2.16 um in y, where the site grid meets the M5
+# and M4 tracks, so that the R0 and MY engine copies and the SRAMs land on the same tracks.
+set x_grid 0.432
+set y_grid 2.16
+set row_height [um [[[$db findMaster TAPCELL_ASAP7_75t_R] getSite] getHeight]]
+set engine_master [$db findMaster cone_engine]
+set engine_width [um [$engine_master getWidth]]
+set engine_height [um [$engine_master getHeight]]
+
+set spine_width [snap 60.0 $x_grid]
+set south_row [snap 10.0 $y_grid]
+set north_row [expr {floor(($south_row + $engine_height + 12.0) / $y_grid) * $y_grid}]
+set row_channel [expr {$north_row - $south_row - $engine_height}]
+set die_width [expr {2 * $engine_width + $spine_width}]
+set die_height [expr {ceil(($north_row + $engine_height + 6.0) / $row_height) * $row_height}]
+
+# The core stops one row short of the south and north edges, because the outer rails would
+# otherwise straddle the die edge and lose their vias.
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set spine_west $engine_width
+set spine_east [expr {$engine_width + $spine_width}]
+set spine_centre [expr {($spine_west + $spine_east) / 2}]
+set centre_band [expr {$south_row + $engine_height + $row_channel / 2}]
+puts [format "die %.3f x %.3f um, spine %.3f um, channel %.3f um" $die_width $die_height $spine_width $row_channel]
+
+# ENGINES
+# The east copies are mirrored about the spine so that every engine's pin edge faces it.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cone_engine"} { continue }
+  set name [$inst getName]
+  switch -glob -- $name {
+    *_sw { set location [list 0 $south_row]; set orient R0 }
+    *_nw { set location [list 0 $north_row]; set orient R0 }
+    *_se { set location [list $spine_east $south_row]; set orient MY }
+    *_ne { set location [list $spine_east $north_row]; set orient MY }
+    default { error "engine $name has no quadrant" }
+  }
+  place_macro -macro_name $name -location $location -orientation $orient
+}
+
+# EVENT STORE
+# Both SRAMs face their pins west and meet at the centre band, where the lower one is flipped
+# north to south so that the two read-data rows land on the same channel.
+set store {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend store [$inst getName] }
+}
+set store [lsort $store]
+if {[llength $store] != 2} { error "expected two event-store SRAMs, found [llength $store]" }
+set sram_master [$db findMaster fakeram7_64x256]
+set sram_width [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
+set sram_x [snap [expr {$spine_centre - $sram_width / 2}] $x_grid]
+# Flipped, the lower SRAM has its pins on the M4 tracks only half a grid step off the grid.
+set store_low [expr {[snap [expr {$centre_band - $row_channel / 2 - $sram_height}] $y_grid] - $y_grid / 2}]
+set store_high [snap [expr {$centre_band + $row_channel / 2}] $y_grid]
+place_macro -macro_name [lindex $store 0] -orientation MX -location [list $sram_x $store_low]
+place_macro -macro_name [lindex $store 1] -orientation R0 -location [list $sram_x $store_high]
+
+# PLAIN CHANNELS
+# The channels between the engine rows carry the clock and the routing only, so no cell goes there.
+set dbu [$block getDbUnitsPerMicron]
+set channel_low [expr {int(($south_row + $engine_height) * $dbu)}]
+set channel_high [expr {int($north_row * $dbu)}]
+odb::dbBlockage_create $block 0 $channel_low [expr {int($spine_west * $dbu)}] $channel_high
+odb::dbBlockage_create $block [expr {int($spine_east * $dbu)}] $channel_low [expr {int($die_width * $dbu)}] $channel_high
+
+# ROWS AND TAPS
+# One micron of free rows around every macro keeps its pin edge open for the router.
+cut_rows -halo_width_x 1 -halo_width_y 1
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# PINS
+# Every pin is snapped to its track, which the placer reports one by one.
+suppress_message PPL 70
+proc pin_row {ports layer edge start step} {
+  upvar die_width die_width die_height die_height
+  set position $start
+  foreach port $ports {
+    switch $edge {
+      south { set location [list $position 0] }
+      north { set location [list $position $die_height] }
+      west { set location [list 0 $position] }
+      east { set location [list $die_width $position] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size {0.064 0.064} -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
+proc bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
+  return $bits
+}
+
+# The cluster bus crosses each engine row on M6 at one bit per track group, so that station k
+# of a bit sits on the same row as its pins, and the centre band stays free for the clock.
+set cluster_in [concat [bus clu_in_data 256] clu_in_valid [lrange [bus clu_in_data 512] 256 end]]
+set cluster_out [concat [bus clu_out_data 256] clu_out_valid [lrange [bus clu_out_data 512] 256 end]]
+set bus_step [expr {floor(($engine_height - 2.0) / 257 / 0.064) * 0.064}]
+set south_bus [expr {$south_row + 1.0}]
+set north_bus [expr {$north_row + 1.0}]
+pin_row [lrange $cluster_in 0 255] M6 west $south_bus $bus_step
+pin_row [lrange $cluster_in 256 end] M6 west $north_bus $bus_step
+pin_row [lrange $cluster_out 0 255] M6 east $south_bus $bus_step
+pin_row [lrange $cluster_out 256 end] M6 east $north_bus $bus_step
+
+# South edge, west to east: control port, seeds, tracks split by the clock at the spine foot, scan.
+set pin_step 0.192
+set tracks [concat trk_valid trk_last [bus trk_data 256] trk_ready]
+set half [expr {[llength $tracks] / 2}]
+set clock_gap 2.0
+pin_row [lrange $tracks 0 [expr {$half - 1}]] M5 south \
+  [expr {$spine_centre - $clock_gap - $half * $pin_step}] $pin_step
+pin_row [lrange $tracks $half end] M5 south [expr {$spine_centre + $clock_gap}] $pin_step
+pin_row clk M5 south $spine_centre 0
+
+set seeds [concat seed_valid seed_last [bus seed_data 32] seed_ready]
+set seeds_start [expr {$spine_centre - $clock_gap - ($half + 4 + [llength $seeds]) * $pin_step}]
+pin_row $seeds M5 south $seeds_start $pin_step
+
+set control [concat ctl_clk ctl_rst_n ctl_req ctl_we [bus ctl_addr 16] [bus ctl_wdata 32] ctl_ack [bus ctl_rdata 32] rst_n]
+pin_row $control M5 south [expr {$seeds_start - ([llength $control] + 4) * $pin_step}] $pin_step
+
+set chains [llength [get_ports scan_in*]]
+set scan [concat scan_en [bus scan_in $chains] [bus scan_out $chains]]
+pin_row $scan M5 south [expr {$spine_centre + $clock_gap + ($half + 4) * $pin_step}] $pin_step
+
+set scores [concat score_valid [bus score_data 32] score_ready]
+pin_row $scores M5 north [expr {$spine_centre - [llength $scores] * $pin_step / 2}] $pin_step
+
+# POWER GRID
+source flow/btag_top/pdn.tcl
+
+# CHECKS
+check_macros
+check_supplies {VDD VSS} $build/reports
+
+write_db $build/floorplan.odb
