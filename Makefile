@@ -1,9 +1,62 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
+SIGNOFF_JOBS ?= 3
+CI_LOGS := build/ci
 
 -include flow/common.mk
 -include flow/cone_engine.mk
 -include flow/btag_top.mk
 
+.PHONY: help ci function-cone_engine function-btag_top early-cone_engine early-btag_top \
+  check-floorplan-cone_engine check-floorplan-btag_top check-floorplan-fault
+
 help:
-	@echo "make test | engine-place | top-place | signoff"
+	@echo "make ci                     the landing checks (the project's test command)"
+	@echo "make engine-place           cone_engine through placement"
+	@echo "make top-place              btag_top through placement"
+	@echo "make function-NAME          signoff lock, design, bench and mutants of one level"
+
+# FUNCTION
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_LOGS)/signoff_$*
+
+# CONSTRAINTS BEFORE ROUTING
+early-cone_engine: $(ENGINE_BUILD)/placed.odb
+	signoff run signoff/cone_engine.toml --early $(ENGINE_BUILD)/placed.odb --out $(CI_LOGS)/early_cone_engine
+
+early-btag_top: $(TOP_BUILD)/floorplan.odb
+	signoff run signoff/btag_top.toml --early $(TOP_BUILD)/floorplan.odb --out $(CI_LOGS)/early_btag_top
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan-cone_engine: $(ENGINE_BUILD)/placed.odb
+	LEVEL=cone_engine FLOORPLAN_ODB=$(ENGINE_BUILD)/floorplan.odb PLACED_ODB=$(ENGINE_BUILD)/placed.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-btag_top: $(TOP_BUILD)/floorplan.odb
+	LEVEL=btag_top FLOORPLAN_ODB=$(TOP_BUILD)/floorplan.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must reject a floorplan whose west bank column faces the wrong way.
+check-floorplan-fault: $(ENGINE_BUILD)/floorplan.odb
+	mkdir -p $(CI_LOGS)
+	SOURCE_ODB=$(ENGINE_BUILD)/floorplan.odb FAULT_ODB=$(CI_LOGS)/bad_floorplan.odb \
+	  openroad -no_init -no_splash -exit tests/cases/turn_bank.tcl
+	if LEVEL=cone_engine FLOORPLAN_ODB=$(CI_LOGS)/bad_floorplan.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CI_LOGS)/bad_floorplan.log 2>&1; then \
+	  echo "the floorplan check passed a turned bank"; exit 1; fi
+	grep -q "FAIL macros/west_column" $(CI_LOGS)/bad_floorplan.log
+	echo "the floorplan check rejects a turned bank"
+
+# LANDING CHECKS
+ci:
+	rm -rf $(CI_LOGS)
+	scripts/run_steps.sh $(CI_LOGS)/steps \
+	  'function_cone_engine&|$(MAKE) --no-print-directory function-cone_engine' \
+	  'function_btag_top&|$(MAKE) --no-print-directory function-btag_top' \
+	  'engine_place|$(MAKE) --no-print-directory engine-place' \
+	  'engine_early|$(MAKE) --no-print-directory early-cone_engine' \
+	  'engine_floorplan_check|$(MAKE) --no-print-directory check-floorplan-cone_engine' \
+	  'floorplan_check_fault|$(MAKE) --no-print-directory check-floorplan-fault' \
+	  'top_floorplan|$(MAKE) --no-print-directory engine-abstract top-floorplan' \
+	  'top_early|$(MAKE) --no-print-directory early-btag_top' \
+	  'top_floorplan_check|$(MAKE) --no-print-directory check-floorplan-btag_top'

@@ -57,8 +57,6 @@ set_output_delay {*}$ctl_edge -min 0 [get_ports {ctl_ack ctl_rdata[*]}]
 
 # scan chains, the last of them on ctl_clk
 # The scan ports carry no data in functional mode, and these figures only keep their paths timed.
-set_input_delay {*}$core_edge -max 500 [get_ports scan_en]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set ctl_chain [expr {[llength [get_ports scan_in[*]]] - 1}]
 set core_chains "0:[expr {$ctl_chain - 1}]"
 set_input_delay {*}$core_edge -max 200 [get_ports scan_in\[$core_chains\]]
@@ -69,6 +67,11 @@ set_input_delay {*}$ctl_edge -max 4000 [get_ports scan_in\[$ctl_chain\]]
 set_input_delay {*}$ctl_edge -min 0 [get_ports scan_in\[$ctl_chain\]]
 set_output_delay {*}$ctl_edge -max 4000 [get_ports scan_out\[$ctl_chain\]]
 set_output_delay {*}$ctl_edge -min 0 [get_ports scan_out\[$ctl_chain\]]
+
+# scan enable
+# The tester settles scan enable during slow shift cycles before any capture edge, so the enable
+# gets the whole core cycle and a buffer tree that reaches every flop within it.
+set_input_delay {*}$core_edge 0 [get_ports scan_en]
 
 # RESETS
 # Both resets are asynchronous and enter only through their two-flop synchronizers. Their zero

@@ -16,10 +16,10 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 # Scan enable is held high so that every chain shifts and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
-# PORT SLEW AND LOAD
-# Every port faces a register in the spine beside the engine (SDFHx1, LVT) over a few microns of wire.
-set data_inputs [get_ports {rst_n bc_* seed_* cfg_* scan_en scan_in[*]}]
-set_input_transition 55 $data_inputs
+# PORT DRIVE AND LOAD
+# Every data port faces a register in the spine beside the engine, through a BUFx4 and a few
+# microns of wire, and the clock tap is driven by the last buffer of its H-tree leg.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3.5 [all_outputs]
 
 # PORT BUDGETS
@@ -27,9 +27,9 @@ set_load 3.5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set tap [at_mean_arrival clk]
 set input_late 150
-set input_early 15
+set input_early 10
 set output_late 150
-set output_early -15
+set output_early -20
 
 # broadcast
 set_input_delay {*}$tap -max $input_late [get_ports {bc_valid bc_last bc_data[*]}]

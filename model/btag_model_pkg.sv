@@ -442,8 +442,8 @@ package btag_model_pkg;
       return word;
     endfunction
 
-    // Impact parameter along the jet axis: prompt tracks spread by resolution, and b-jet
-    // tracks partly from a displaced vertex, signed so that they are ahead of the primary vertex.
+    // Prompt tracks spread by their resolution. Displaced tracks of b jets are signed so that
+    // they lie ahead of the primary vertex along the jet axis.
     function void impact(bit displaced, int dphi, int deta, ref track_t track);
       real sigma_d0;
       real sigma_z0;

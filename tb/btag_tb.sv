@@ -142,6 +142,13 @@ module btag_tb;
   int jets_scored = 0;
   int jets_saturated = 0;
 
+  // PACING
+  int seed_delay[int];            // cycles between an event's seeds and the previous event's last seed
+  longint seed_open_cycle = 0;
+  longint inputs_done_cycle[int]; // cycle in which the later of trk_last and seed_last was taken
+  longint event_latency[int];     // from inputs_done_cycle to the event's last score
+  longint event_score_cycles[$];  // score times of the event being scored
+
   // RUN STATE
   longint cycle = 0;
   int failures = 0;
@@ -150,6 +157,10 @@ module btag_tb;
   real host_edge = -1.0;
   real ack_time = -1.0;
   int ctl_timeout = 200;
+
+  // TIMING BOUNDS
+  localparam int SPREAD_MARGIN = 30;     // last input to score, beyond the beats, without conflicts
+  localparam int ROUND_GAP_LIMIT = 8;    // between the last scores of two one-beat rounds
 
   // REPORTING
   function automatic void fail(string message);
@@ -194,6 +205,7 @@ module btag_tb;
     if (track_event <= score_event || seed_event <= score_event)
       fail($sformatf("score %s before event %0d was fully sent", score_text(word), score_event));
     if (score_index == 0) begin
+      event_score_cycles.delete();
       expected_scores(settings, plan[score_event], current_scores, unloaded, matched);
       if (unloaded != 0)
         fail($sformatf("event %0d (%s) uses %0d entries that were never loaded", score_event, plan[score_event].label, unloaded));
@@ -209,8 +221,11 @@ module btag_tb;
       jets_scored++;
     if (llr == LLR_MAX || llr == -LLR_MAX)
       jets_saturated++;
+    event_score_cycles.push_back(cycle);
     score_index++;
     if (score_index == current_scores.size()) begin
+      if (inputs_done_cycle.exists(score_event))
+        event_latency[score_event] = cycle - inputs_done_cycle[score_event];
       last_score_cycle.push_back(cycle);
       score_event++;
       score_index = 0;
@@ -231,6 +246,8 @@ module btag_tb;
     if (track_taken) begin
       track_beat++;
       if (track_beat == plan[track_event].beats.size()) begin
+        if (seed_event > track_event)
+          inputs_done_cycle[track_event] = cycle;
         track_event++;
         track_beat = 0;
       end
@@ -239,8 +256,11 @@ module btag_tb;
     if (seed_taken) begin
       seed_index++;
       if (seed_index == plan[seed_event].seeds.size()) begin
+        if (track_event > seed_event)
+          inputs_done_cycle[seed_event] = cycle;
         seed_event++;
         seed_index = 0;
+        seed_open_cycle = cycle + (seed_delay.exists(seed_event) ? seed_delay[seed_event] : 0);
       end
     end
 
@@ -274,7 +294,7 @@ module btag_tb;
       seed_data = SEED_W'(timing_rng.next());
       seed_last = timing_rng.chance(0.3);
       seed_from_plan = 1'b0;
-    end else if (sources_hold || seed_event >= plan.size() ||
+    end else if (sources_hold || seed_event >= plan.size() || (seed_index == 0 && cycle < seed_open_cycle) ||
                  (!(seed_from_plan && !seed_taken) && timing_rng.chance(seed_gap))) begin
       seed_valid = 1'b0;
       seed_data = SEED_W'(timing_rng.next());
@@ -371,6 +391,7 @@ module btag_tb;
     track_beat = 0;
     seed_event = score_event;
     seed_index = 0;
+    seed_open_cycle = 0;
     score_index = 0;
     event_base = score_event;
     events_since_reset = 0;
@@ -732,6 +753,110 @@ module btag_tb;
     add_event(generator.make_event(256, 16, STYLE_JETS));
     wait_scores(5000);
     check_registers();
+    bank_timing(16, 4);
+    bank_timing(16, 3);
+    check_registers();
+  endtask
+
+  // BANK TIMING
+  // Track at (deta, dphi) from the seed, placed in bin {z magnitude, d magnitude} with the given signs.
+  function automatic track_t binned_track(seed_t seed, int d_magnitude_bin, bit d_negative, int z_magnitude_bin, bit z_negative);
+    track_t track;
+    int deta;
+    int dphi;
+    int value;
+    deta = generator.rng.range(-40, 40);
+    dphi = generator.rng.range(-40, 40);
+    track.valid = 1'b1;
+    track.quality = generator.rng.chance(0.5);
+    track.eta = seed.eta + deta;
+    track.phi = (seed.phi + dphi) & 1023;
+    do
+      value = generator.rng.range(1, 2500);
+    while (magnitude_bin(value, settings.d0_edges) != d_magnitude_bin);
+    track.d0 = ((dphi > 0) ^ d_negative) ? -value : value;
+    track.isd0 = 1;
+    do
+      value = generator.rng.range(1, 2500);
+    while (magnitude_bin(value, settings.z0_edges) != z_magnitude_bin);
+    track.z0 = ((deta > 0) ^ z_negative) ? -value : value;
+    track.isz0 = 1;
+    return track;
+  endfunction
+
+  // The same seed for every engine, each with its own vertex entry.
+  function automatic btag_event four_jets(track_t tracks[$], seed_t seed, string label);
+    btag_event event_data;
+    event_data = boundary_event(tracks, seed, label);
+    for (int j = 1; j < 4; j++) begin
+      seed.mass_bin = generator.mass_bins[generator.rng.range(0, generator.mass_bins.size() - 1)];
+      event_data.seeds.push_back(seed_word(seed));
+    end
+    return event_data;
+  endfunction
+
+  task automatic timed_event(btag_event event_data, output longint latency);
+    wait_scores(5000);
+    add_event(event_data);
+    wait_scores(5000);
+    latency = event_latency.exists(plan.size() - 1) ? event_latency[plan.size() - 1] : 0;
+  endtask
+
+  // Four jets on one seed whose tracks fill per_beat slots of each beat, read in three ways: every
+  // track of a beat in its own bank, every track in bank 0 at one of 16 words, every track in one word.
+  task automatic bank_timing(int beats, int per_beat);
+    btag_event event_data;
+    track_t tracks[$];
+    seed_t seed;
+    int word;
+    int tracks_total;
+    longint spread;
+    longint one_bank;
+    longint one_word;
+    ready_mode = READY_ALWAYS;
+    tracks_total = beats * per_beat;
+    seed = generator.jet_seed(generator.rng.range(-300, 300), generator.rng.range(0, 1023));
+
+    // every bank once a beat
+    for (int b = 0; b < beats; b++)
+      for (int slot = 0; slot < SLOTS; slot++)
+        tracks.push_back(slot < per_beat ? binned_track(seed, 2 * generator.rng.range(0, 3), slot[0], 2 * generator.rng.range(0, 3), slot[1])
+                                         : generator.empty_slot());
+    event_data = four_jets(tracks, seed, "banks spread");
+    timed_event(event_data, spread);
+
+    // bank 0, a new word for each track of a beat
+    tracks.delete();
+    word = 0;
+    for (int b = 0; b < beats; b++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot < per_beat) begin
+          tracks.push_back(binned_track(seed, 2 * (word % 4), 1'b0, 2 * (word / 4 % 4), 1'b0));
+          word++;
+        end else begin
+          tracks.push_back(generator.empty_slot());
+        end
+      end
+    event_data = four_jets(tracks, seed, "one bank");
+    check_one_bank(event_data);
+    timed_event(event_data, one_bank);
+
+    // one word
+    tracks.delete();
+    for (int b = 0; b < beats; b++)
+      for (int slot = 0; slot < SLOTS; slot++)
+        tracks.push_back(slot < per_beat ? binned_track(seed, 2, 1'b0, 4, 1'b0) : generator.empty_slot());
+    event_data = four_jets(tracks, seed, "one word");
+    timed_event(event_data, one_word);
+
+    $display("bank timing: %0d tracks in %0d beats, latency %0d spread, %0d one bank, %0d one word",
+             tracks_total, beats, spread, one_bank, one_word);
+    if (spread > beats + SPREAD_MARGIN)
+      fail($sformatf("%0d beats without bank conflicts took %0d cycles to the score", beats, spread));
+    if (one_bank > spread + tracks_total - beats + 2)
+      fail($sformatf("%0d reads of one bank took %0d cycles to the score, %0d without conflicts", tracks_total, one_bank, spread));
+    if (one_word > spread + 2)
+      fail($sformatf("%0d reads of one word took %0d cycles to the score, %0d without conflicts", tracks_total, one_word, spread));
   endtask
 
   // BACKPRESSURE
@@ -797,11 +922,39 @@ module btag_tb;
       add_event(generator.make_event(sizes[i % 4 == 0 ? i / 4 % 4 : timing_rng.range(0, 3)], 16, STYLE_JETS));
     wait_scores(5000);
     check_registers();
+    context_timing();
+    check_registers();
+  endtask
+
+  // CONTEXT CREDITS
+  // Pairs of one-beat events with the second one's seeds held back by 0 to 31 cycles, so that its
+  // rounds start in every cycle around the return of the first one's credit. Then isolated events
+  // of two one-beat rounds, whose second round must not wait for the first one's scores.
+  task automatic context_timing();
+    btag_event event_data;
+    longint gap;
+    ready_mode = READY_ALWAYS;
+    track_gap = 0.0;
+    seed_gap = 0.0;
+    for (int delay = 0; delay < 32; delay++) begin
+      add_event(generator.make_event(0, 4, STYLE_JETS));
+      event_data = generator.make_event(0, 8, STYLE_JETS);
+      seed_delay[plan.size()] = delay;
+      add_event(event_data);
+    end
+    for (int i = 0; i < 4; i++) begin
+      timed_event(generator.make_event(0, 8, STYLE_JETS), gap);
+      gap = event_score_cycles[7] - event_score_cycles[3];
+      if (gap > ROUND_GAP_LIMIT)
+        fail($sformatf("second one-beat round scored %0d cycles after the first", gap));
+      if (i == 0)
+        $display("one-beat rounds scored %0d cycles apart", gap);
+    end
   endtask
 
   // FRAMING
-  // A jet along phi 1010 with two tracks of a vertex displaced ahead of the primary one, leaving at
-  // dphi +20 and -20 and deta +15 and -15; both must land in positive bin_list.
+  // A jet along phi 1010 has two tracks from a vertex displaced ahead of the primary one, leaving at
+  // dphi +20 and -20 and deta +15 and -15. Both must land in positive bins.
   task automatic add_displaced_event();
     btag_event event_data;
     track_t tracks[$];
@@ -973,6 +1126,157 @@ module btag_tb;
     check_registers();
   endtask
 
+  // SIGNIFICANCE BINS
+  // Splits value into |impact| * inverse with |impact| at most 4095 and inverse 1 to 255, picking one
+  // of the splits at random. With bit_index not negative, bit bit_index of inverse must be bit_value.
+  function automatic bit split_significance(int value, int bit_index, bit bit_value, output int magnitude, output int inverse);
+    int options[$];
+    magnitude = 0;
+    inverse = 0;
+    for (int i = 1; i < 256; i++)
+      if (value % i == 0 && value / i <= 4095 && (bit_index < 0 || i[bit_index] == bit_value))
+        options.push_back(i);
+    if (options.size() == 0)
+      return 1'b0;
+    inverse = options[generator.rng.range(0, options.size() - 1)];
+    magnitude = value / inverse;
+    return 1'b1;
+  endfunction
+
+  // Fifteen edges from about 30 to 700,000, each with exact splits one below, on and one above it.
+  // The k-th smallest of the first eight is reached with bit k of the inverse sigma set, and just
+  // missed with it clear.
+  function automatic void spread_edges(output int edges[EDGES]);
+    int magnitude;
+    int inverse;
+    int value;
+    int bit_index;
+    int swap;
+    int other;
+    for (int k = 0; k < EDGES; k++) begin
+      value = int'(30.0 * (20000.0 ** (real'(k) / 14.0)) * (0.85 + 0.3 * generator.rng.uniform()));
+      bit_index = k < 8 ? k : -1;
+      while (!(split_significance(value, bit_index, 1'b1, magnitude, inverse) &&
+               split_significance(value - 1, bit_index, 1'b0, magnitude, inverse) &&
+               split_significance(value + 1, -1, 1'b0, magnitude, inverse)))
+        value++;
+      edges[k] = value;
+    end
+
+    // random positions
+    for (int k = EDGES - 1; k > 0; k--) begin
+      other = generator.rng.range(0, k);
+      swap = edges[k];
+      edges[k] = edges[other];
+      edges[other] = swap;
+    end
+  endfunction
+
+  // Four copies of a track on, just under and just over every edge of one quantizer, so that each
+  // case passes through every lane. The other quantizer sees random impact parameters.
+  function automatic btag_event edge_event(int edges[EDGES], bit on_z0, bit negative);
+    btag_event event_data;
+    track_t tracks[$];
+    track_t track;
+    seed_t seeds[$];
+    int order[EDGES];
+    int magnitude;
+    int inverse;
+    int deta;
+    int dphi;
+    int bit_index;
+    int impact;
+    seeds.push_back(generator.jet_seed(generator.rng.range(-300, 300), generator.rng.range(0, 1023)));
+    for (int j = 1; j < 4; j++) begin
+      seeds.push_back(seeds[0]);
+      seeds[j].mass_bin = generator.mass_bins[generator.rng.range(0, generator.mass_bins.size() - 1)];
+    end
+
+    // rank of each edge, for the inverse sigma bit it exercises
+    for (int k = 0; k < EDGES; k++) begin
+      order[k] = 0;
+      for (int other = 0; other < EDGES; other++)
+        if (edges[other] < edges[k])
+          order[k]++;
+    end
+
+    for (int k = 0; k < EDGES; k++)
+      for (int offset = -1; offset <= 1; offset++) begin
+        bit_index = (offset < 1 && order[k] < 8) ? order[k] : -1;
+        if (!split_significance(edges[k] + offset, bit_index, offset == 0, magnitude, inverse))
+          $fatal(1, "no split of significance %0d", edges[k] + offset);
+        deta = generator.rng.range(-40, 40);
+        dphi = generator.rng.range(-40, 40);
+        track.valid = 1'b1;
+        track.quality = generator.rng.chance(0.5);
+        track.eta = seeds[0].eta + deta;
+        track.phi = (seeds[0].phi + dphi) & 1023;
+        track.d0 = generator.rng.range(-4096, 4095);
+        track.z0 = generator.rng.range(-4096, 4095);
+        track.isd0 = generator.rng.range(0, 255);
+        track.isz0 = generator.rng.range(0, 255);
+        if (on_z0) begin
+          track.z0 = ((deta > 0) ^ negative) ? -magnitude : magnitude;
+          track.isz0 = inverse;
+        end else begin
+          track.d0 = ((dphi > 0) ^ negative) ? -magnitude : magnitude;
+          track.isd0 = inverse;
+        end
+        repeat (4)
+          tracks.push_back(track);
+      end
+    event_data = new();
+    generator.pack(tracks, event_data);
+    foreach (seeds[j])
+      event_data.seeds.push_back(seed_word(seeds[j]));
+    event_data.label = $sformatf("%s edges, %s", on_z0 ? "z0" : "d0", negative ? "negative" : "positive");
+    return event_data;
+  endfunction
+
+  task automatic load_reachable_bins();
+    int bin_list[$];
+    int loaded;
+    loaded = 0;
+    reachable_bins(bin_list);
+    foreach (bin_list[i])
+      if (!settings.template_loaded[bin_list[i]]) begin
+        write_template(bin_list[i], TEMPLATE_REALISTIC);
+        loaded++;
+      end
+    $display("loaded %0d more template bins at cycle %0d", loaded, cycle);
+  endtask
+
+  task automatic run_bins();
+    int edges[EDGES];
+    int candidates[$];
+    ready_mode = READY_RANDOM;
+    ready_chance = 0.8;
+    track_gap = 0.05;
+    seed_gap = 0.1;
+    cfg_write(CFG_R2, 32'(65 * 65));
+    for (int b = 0; b < MASS_BINS; b++)
+      candidates.push_back(b);
+    candidates.shuffle();
+    generator.mass_bins = candidates[0:3];
+    foreach (generator.mass_bins[i])
+      write_vertex(generator.mass_bins[i]);
+
+    // every d0 edge in use, z0 edges out of reach, then the reverse
+    for (int phase = 0; phase < 2; phase++) begin
+      spread_edges(edges);
+      for (int k = 0; k < EDGES; k++) begin
+        cfg_write(CFG_D0_EDGE_BASE + 12'(k), 32'(phase == 0 ? edges[k] : EDGE_NEVER));
+        cfg_write(CFG_Z0_EDGE_BASE + 12'(k), 32'(phase == 1 ? edges[k] : EDGE_NEVER));
+      end
+      load_reachable_bins();
+      add_event(edge_event(edges, phase == 1, 1'b0));
+      add_event(edge_event(edges, phase == 1, 1'b1));
+      add_event(generator.make_event(256, 16, STYLE_JETS));
+      wait_scores(5000);
+    end
+    check_registers();
+  endtask
+
   // CLUSTER BUS
   task automatic run_cluster();
     cluster_mode = CLUSTER_SINGLES;
@@ -1047,7 +1351,8 @@ module btag_tb;
     wait_scores(5000);
     check_registers();
 
-    // half-word writes: a stray low half is replaced, and a high half commits whatever low half is held
+    // stray and crossed half-words
+    // A second low half replaces the first, and a high half commits whatever low half is held.
     cfg_write(12'(bin_list[0] * 2), 32'(timing_rng.next()));
     cfg_write(12'(bin_list[0] * 2), 32'(timing_rng.next()));
     cfg_write(12'(bin_list[0] * 2 + 1), 32'(timing_rng.next()));
@@ -1364,6 +1669,7 @@ module btag_tb;
       "resets": run_resets();
       "cluster": run_cluster();
       "config": run_config();
+      "bins": run_bins();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -39,7 +39,8 @@ proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
 # and M4 tracks, so that the R0 and MY engine copies and the SRAMs land on the same tracks.
 set x_grid 0.432
 set y_grid 2.16
-set row_height [um [[[$db findMaster TAPCELL_ASAP7_75t_R] getSite] getHeight]]
+set site [[$db findMaster TAPCELL_ASAP7_75t_R] getSite]
+set row_height [um [$site getHeight]]
 set engine_master [$db findMaster cone_engine]
 set engine_width [um [$engine_master getWidth]]
 set engine_height [um [$engine_master getHeight]]
@@ -99,17 +100,30 @@ set store_high [snap [expr {$centre_band + $row_channel / 2}] $y_grid]
 place_macro -macro_name [lindex $store 0] -orientation MX -location [list $sram_x $store_low]
 place_macro -macro_name [lindex $store 1] -orientation R0 -location [list $sram_x $store_high]
 
-# PLAIN CHANNELS
-# The channels between the engine rows carry the clock and the routing only, so no cell goes there.
-set dbu [$block getDbUnitsPerMicron]
-set channel_low [expr {int(($south_row + $engine_height) * $dbu)}]
-set channel_high [expr {int($north_row * $dbu)}]
-odb::dbBlockage_create $block 0 $channel_low [expr {int($spine_west * $dbu)}] $channel_high
-odb::dbBlockage_create $block [expr {int($spine_east * $dbu)}] $channel_low [expr {int($die_width * $dbu)}] $channel_high
-
 # ROWS AND TAPS
 # One micron of free rows around every macro keeps its pin edge open for the router.
 cut_rows -halo_width_x 1 -halo_width_y 1
+
+# The channels between the engine rows carry the clock and the routing only, so their rows are
+# cut back to the spine.
+set dbu [$block getDbUnitsPerMicron]
+set channel_low [expr {round(($south_row + $engine_height) * $dbu)}]
+set channel_high [expr {round($north_row * $dbu)}]
+set spine_low [expr {round($spine_west * $dbu)}]
+set spine_high [expr {round($spine_east * $dbu)}]
+foreach core_row [$block getRows] {
+  set box [$core_row getBBox]
+  if {[$box yMin] < $channel_low || [$box yMax] > $channel_high} { continue }
+  set name [$core_row getName]
+  set orient [$core_row getOrient]
+  set low [expr {max([$box xMin], $spine_low)}]
+  set sites [expr {(min([$box xMax], $spine_high) - $low) / [$site getWidth]}]
+  set y [$box yMin]
+  odb::dbRow_destroy $core_row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $low $y $orient HORIZONTAL $sites [$site getWidth]
+  }
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # PINS

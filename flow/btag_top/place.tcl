@@ -103,11 +103,14 @@ stitch_scan_chains $core_flops $core_chains south scan_in scan_out 300 $build/re
 stitch_scan_chains $ctl_flops [expr {$ports - 1}] south scan_in scan_out 300 $build/reports/scan_chains_ctl_clk.txt
 
 # REPAIR
+# The cluster-bus port buffers start at their pins above the engines and may travel the whole
+# engine width to the spine edge, so the legalizer gets that much room in x.
 buffer_ports -inputs -outputs
 repair_design
-detailed_placement
+set reach [expr {$engine_width / $dbu + 20}]
+detailed_placement -max_displacement [list $reach 20]
 repair_timing -setup -skip_pin_swap
-detailed_placement
+detailed_placement -max_displacement [list $reach 20]
 global_connect
 
 # CHECKS

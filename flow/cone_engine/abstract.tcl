@@ -11,10 +11,19 @@ set_asap7_rc
 estimate_parasitics -placement
 
 # TIMING VIEW
-# The SDC has no set_driving_cell, which write_timing_model would fold into every arc. Its
-# uncertainty and derates are taken out here, because the top applies its own to the view, and
-# no SRAM lies on a port path, every port being registered.
-read_sdc constraints/cone_engine.func.sdc
+# The views come from a copy of the func SDC without its driving cells, which write_timing_model
+# would fold into every arc. Uncertainty and derates are taken out too, because the top applies
+# its own to the view, and no SRAM lies on a port path, every port being registered.
+set source [open constraints/cone_engine.func.sdc]
+set target [open $build/views.sdc w]
+while {[gets $source line] >= 0} {
+  if {![string match set_driving_cell* $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $build/views.sdc
 set_clock_uncertainty -setup 0 [get_clocks clk]
 set_clock_uncertainty -hold 0 [get_clocks clk]
 set_timing_derate -early 1.0
@@ -25,8 +34,8 @@ write_timing_model -library_name cone_engine_[string tolower $corner] -cell_name
 # PHYSICAL VIEW
 # The engine routes M1 to M5 and its grid ends on M5, so those layers are the only ones occupied
 # and obstructed. Signal pins are the M4 pins of the east edge, and the supply pins the M5 straps.
-# The make rule runs this corner last, so the LEF appears only once both views exist.
 # write_abstract_lef also obstructs the cells' Vt implant layers, which are dropped from OBS.
+# The make rule runs this corner last, so the LEF appears only once both views exist.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/cone_engine.full.lef
   set source [open $views/cone_engine.full.lef]

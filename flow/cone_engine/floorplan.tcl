@@ -14,10 +14,11 @@ swap_scan_flops scan_en
 
 # OUTLINE
 # Sized from the scan netlist at 54% utilization with the macros counted, 1.3 times taller than
-# wide. The width snaps to 0.432 um and the height to 2.16 um, where the site grid meets the M5
-# and M4 tracks, so that the R0 and MY copies at the top land on the same tracks. The core keeps
-# two rows clear at the north and south edges, because pdngen drops the vias of a rail that lies
-# on the die edge.
+# wide. The core keeps 0.216 um (four sites) clear at the east and west edges and two rows at
+# the north and south, because a rail that reaches the die edge becomes a supply pin of the
+# abstract there and pdngen drops its vias. The die snaps to 0.432 um in x and 2.16 um in y,
+# where the site grid meets the M5 and M4 tracks, so that the R0 and MY copies at the top land
+# on the same tracks.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -31,14 +32,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / 0.54}]
-set width [expr {0.432 * round(sqrt($core_area / 1.3) / 0.432)}]
-set height [expr {2.16 * round((1.3 * $width + 1.08) / 2.16)}]
-set core_top [expr {$height - 0.54}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / $width / ($core_top - 0.54)}]]
+set core_width [expr {sqrt(($cell_area + $macro_area) / 0.54 / 1.3)}]
+set width [expr {0.432 * round(($core_width + 0.432) / 0.432)}]
+set height [expr {2.16 * round((1.3 * $core_width + 1.08) / 2.16)}]
+set core [list 0.216 0.54 [expr {$width - 0.216}] [expr {$height - 0.54}]]
+lassign $core core_west core_south core_east core_north
+puts [format "outline: cells %.0f um2, macros %.0f um2, die %.3f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $width $height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_east - $core_west) / ($core_north - $core_south)}]]
 
-initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0.54 $width $core_top"
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area $core
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M5 -clock M2-M5
 
@@ -64,10 +67,10 @@ set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set block_bottom [expr {2.16 * round(($height - 2 * $bank_height - $gap) / 2 / 2.16)}]
 set block_top [expr {$block_bottom + 2 * $bank_height + $gap}]
-set east_column [expr {0.054 * round(($bank_width + $channel) / 0.054)}]
+set east_column [expr {0.054 * round(($core_west + $bank_width + $channel) / 0.054)}]
 set bank_places [list \
-  [list 0 $block_bottom MY] \
-  [list 0 [expr {$block_top - $bank_height}] MY] \
+  [list $core_west $block_bottom MY] \
+  [list $core_west [expr {$block_top - $bank_height}] MY] \
   [list $east_column $block_bottom R0] \
   [list $east_column [expr {$block_top - $bank_height}] R0]]
 foreach bank $banks place $bank_places {
@@ -77,50 +80,49 @@ foreach bank $banks place $bank_places {
 
 # VERTEX TABLE
 # Flush with the north edge over the field between the banks and the pin edge, pins facing east
-# toward jet_sum and the seed latch.
+# toward the seed latch that issues its read.
 set vertex_master [[ord::get_db] findMaster fakeram7_64x28]
 set vertex_width [expr {double([$vertex_master getWidth]) / $dbu}]
 set vertex_height [expr {double([$vertex_master getHeight]) / $dbu}]
 set field_west [expr {$east_column + $bank_width}]
 set vertex_x [expr {0.054 * round((($field_west + $width) / 2 - $vertex_width / 2) / 0.054)}]
-set vertex_y [expr {2.16 * floor(($core_top - $vertex_height) / 2.16)}]
+set vertex_y [expr {2.16 * floor(($core_north - $vertex_height) / 2.16)}]
 place_macro -macro_name $vertex -location [list $vertex_x $vertex_y] -orientation MY
 
 # PINS
-# Every signal pin is on M4 at the east edge in a band centred on the clock tap at mid-height,
-# three tracks apart. The four broadcast slots sit on either side of the tap in slot order, with
-# the seed and score pins north of them and the configuration bus south, following the order
-# of the matching logic inside. The scan pairs close the band at both ends.
-set pin_pitch 0.144
-set north {}
-foreach k {23 22 21 20 19 18} {
-  lappend north "scan_out\[$k\]" "scan_in\[$k\]"
+# Every signal pin is on M4 at the east edge, three tracks apart, in a band centred on the clock
+# tap at mid-height. The broadcast slots sit around the tap in slot order, with the seed and
+# score pins north of them and the configuration bus south, following the matching logic
+# inside. Half of the scan pairs close the band at each end.
+set chains [llength [get_ports scan_in*]]
+set pins {}
+for {set k [expr {$chains - 1}]} {$k >= $chains / 2} {incr k -1} {
+  lappend pins "scan_out\[$k\]" "scan_in\[$k\]"
 }
-lappend north scan_en
-for {set bit 31} {$bit >= 0} {incr bit -1} { lappend north "score_data\[$bit\]" }
-lappend north score_valid
-for {set bit 31} {$bit >= 0} {incr bit -1} { lappend north "seed_data\[$bit\]" }
-lappend north seed_valid bc_ready bc_last bc_valid
-for {set bit 255} {$bit >= 128} {incr bit -1} { lappend north "bc_data\[$bit\]" }
-
-set south {}
-for {set bit 127} {$bit >= 0} {incr bit -1} { lappend south "bc_data\[$bit\]" }
-lappend south rst_n cfg_valid
-for {set bit 11} {$bit >= 0} {incr bit -1} { lappend south "cfg_addr\[$bit\]" }
-for {set bit 31} {$bit >= 0} {incr bit -1} { lappend south "cfg_data\[$bit\]" }
-foreach k {17 16 15 14 13 12 11 10 9 8 7 6 5 4 3 2 1 0} {
-  lappend south "scan_in\[$k\]" "scan_out\[$k\]"
+lappend pins scan_en
+for {set bit 31} {$bit >= 0} {incr bit -1} { lappend pins "score_data\[$bit\]" }
+lappend pins score_valid
+for {set bit 31} {$bit >= 0} {incr bit -1} { lappend pins "seed_data\[$bit\]" }
+lappend pins seed_valid bc_ready bc_last bc_valid
+for {set bit 255} {$bit >= 0} {incr bit -1} { lappend pins "bc_data\[$bit\]" }
+lappend pins rst_n cfg_valid
+for {set bit 11} {$bit >= 0} {incr bit -1} { lappend pins "cfg_addr\[$bit\]" }
+for {set bit 31} {$bit >= 0} {incr bit -1} { lappend pins "cfg_data\[$bit\]" }
+for {set k [expr {$chains / 2 - 1}]} {$k >= 0} {incr k -1} {
+  lappend pins "scan_in\[$k\]" "scan_out\[$k\]"
 }
-
-set pins [concat $north clk $south]
+set middle [expr {[llength $pins] / 2}]
+set pins [linsert $pins $middle clk]
 if {[llength $pins] != [llength [get_ports *]]} {
   error "pin list has [llength $pins] names for [llength [get_ports *]] ports"
 }
+
+set pin_pitch 0.144
 set tap_y [expr {0.012 + 0.048 * round(($height / 2 - 0.012) / 0.048)}]
-set top_y [expr {$tap_y + [llength $north] * $pin_pitch}]
+set pin_y [expr {$tap_y + $middle * $pin_pitch}]
 foreach pin $pins {
-  place_pin -pin_name $pin -layer M4 -location [list $width $top_y] -pin_size {0.192 0.024} -force_to_die_boundary
-  set top_y [expr {$top_y - $pin_pitch}]
+  place_pin -pin_name $pin -layer M4 -location [list $width $pin_y] -pin_size {0.192 0.024} -force_to_die_boundary
+  set pin_y [expr {$pin_y - $pin_pitch}]
 }
 
 # ROWS, TAPS AND GRID

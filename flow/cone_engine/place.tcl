@@ -35,7 +35,11 @@ stitch_scan_chains $scan_flops $chains east scan_in scan_out 300 $build/reports/
 buffer_ports -inputs -outputs
 repair_design
 detailed_placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
+
+# Timing repair clones drivers in the scan enable tree and leaves some of its SE pins over the
+# slew limit, so the electrical repair runs once more before the final legalization.
+repair_design
 detailed_placement
 optimize_mirroring
 global_connect
@@ -46,5 +50,3 @@ check_macros
 check_cells
 check_supplies {VDD VSS} $build/reports
 write_db $build/placed.odb
-
-source flow/cone_engine/report.tcl

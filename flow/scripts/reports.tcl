@@ -18,10 +18,9 @@ proc count_cells {} {
   return $counts
 }
 
-# Starting utilization as the floorplan counts it: cells and macros over the core.
+# Utilization as the floorplan counts it, cells and macros over the core area.
 proc core_utilization {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]

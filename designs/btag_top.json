@@ -1,0 +1,106 @@
+{
+  "top": "btag_top",
+  "files": [
+    "rtl/btag_pkg.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/sram_256x64.sv",
+    "rtl/lib/sram_64x28.sv",
+    "rtl/lib/bit_sync.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/sram_64x256.sv",
+    "rtl/engine/engine_pkg.sv",
+    "rtl/engine/bank_xbar.sv",
+    "rtl/engine/cone_engine.sv",
+    "rtl/engine/cone_match.sv",
+    "rtl/engine/engine_cfg.sv",
+    "rtl/engine/engine_input.sv",
+    "rtl/engine/jet_sum.sv",
+    "rtl/engine/lane_dispatch.sv",
+    "rtl/engine/lane_queue.sv",
+    "rtl/engine/template_bank.sv",
+    "rtl/engine/track_lane.sv",
+    "rtl/engine/vertex_table.sv",
+    "rtl/top/bcast_pipe.sv",
+    "rtl/top/btag_top.sv",
+    "rtl/top/cfg_fanout.sv",
+    "rtl/top/cluster_station.sv",
+    "rtl/top/ctl_port.sv",
+    "rtl/top/dispatch.sv",
+    "rtl/top/engine_port.sv",
+    "rtl/top/event_store.sv",
+    "rtl/top/score_collect.sv",
+    "rtl/top/seed_queue.sv",
+    "rtl/top/track_ingress.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "btag_tb",
+    "files": [
+      "model/btag_model_pkg.sv",
+      "tb/btag_port_checks.sv",
+      "tb/btag_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=banks +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=short +seed=4",
+      "+test=framing +seed=5",
+      "+test=resets +seed=6",
+      "+test=cluster +seed=7",
+      "+test=config +seed=8",
+      "+test=short +seed=9"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/btag_model_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_64x28",
+    "cone_engine"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/btag_top/config.mk",
+    "sdc": [
+      "constraints/btag_top.func.sdc",
+      "constraints/btag_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

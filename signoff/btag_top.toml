@@ -1,0 +1,64 @@
+include = "signoff/btag_top.limits.toml"
+design = "designs/btag_top.json"
+
+[files]
+synth = "build/btag_top/synth.v"
+odb = "build/btag_top/final.odb"
+gds = "build/btag_top/final.gds"
+
+# MEMORIES AND BLOCKS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["model/sram/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "cone_engine"
+lef = "build/cone_engine/abstract/cone_engine.lef"
+gds = "build/cone_engine/final.gds"
+lib = { slow = "build/cone_engine/abstract/cone_engine_ss.lib", fast = "build/cone_engine/abstract/cone_engine_ff.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/btag_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/btag_top.shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ctl_rst_n"]
+reason = "outside resets, each synchronized on both edges by two plain flops of each clock that uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctl_req"]
+reason = "request level of the control handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ctl_we", "ctl_addr", "ctl_wdata"]
+reason = "held by the host from before the request rises until the acknowledge is seen"
+
+# UNUSED INPUTS
+[[allow]]
+what = "unread_input"
+names = ["seed_data[30]", "seed_data[29]", "seed_data[28]", "seed_data[27]", "seed_data[26]"]
+reason = "reserved bits of the seed word, ignored by the interface definition"
