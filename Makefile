@@ -8,7 +8,7 @@ CI_LOGS := build/ci
 -include flow/btag_top.mk
 
 .PHONY: help ci function-cone_engine function-btag_top early-cone_engine early-btag_top \
-  check-floorplan-cone_engine check-floorplan-btag_top check-floorplan-fault
+  check-floorplan-cone_engine check-floorplan-btag_top check-chains-btag_top check-floorplan-fault
 
 help:
 	@echo "make ci                     the landing checks (the project's test command)"
@@ -29,11 +29,17 @@ early-btag_top: $(TOP_BUILD)/floorplan.odb
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan-cone_engine: $(ENGINE_BUILD)/placed.odb
-	LEVEL=cone_engine FLOORPLAN_ODB=$(ENGINE_BUILD)/floorplan.odb PLACED_ODB=$(ENGINE_BUILD)/placed.odb \
+	LEVEL=cone_engine CHECK=floorplan ODB=$(ENGINE_BUILD)/floorplan.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	LEVEL=cone_engine CHECK=chains ODB=$(ENGINE_BUILD)/placed.odb \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan-btag_top: $(TOP_BUILD)/floorplan.odb
-	LEVEL=btag_top FLOORPLAN_ODB=$(TOP_BUILD)/floorplan.odb \
+	LEVEL=btag_top CHECK=floorplan ODB=$(TOP_BUILD)/floorplan.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-chains-btag_top: $(TOP_BUILD)/placed.odb
+	LEVEL=btag_top CHECK=chains ODB=$(TOP_BUILD)/placed.odb \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must reject a floorplan whose west bank column faces the wrong way.
@@ -41,7 +47,7 @@ check-floorplan-fault: $(ENGINE_BUILD)/floorplan.odb
 	mkdir -p $(CI_LOGS)
 	SOURCE_ODB=$(ENGINE_BUILD)/floorplan.odb FAULT_ODB=$(CI_LOGS)/bad_floorplan.odb \
 	  openroad -no_init -no_splash -exit tests/cases/turn_bank.tcl
-	if LEVEL=cone_engine FLOORPLAN_ODB=$(CI_LOGS)/bad_floorplan.odb \
+	if LEVEL=cone_engine CHECK=floorplan ODB=$(CI_LOGS)/bad_floorplan.odb \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CI_LOGS)/bad_floorplan.log 2>&1; then \
 	  echo "the floorplan check passed a turned bank"; exit 1; fi
 	grep -q "FAIL macros/west_column" $(CI_LOGS)/bad_floorplan.log

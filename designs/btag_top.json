@@ -76,7 +76,8 @@
       "+test=resets +seed=6",
       "+test=cluster +seed=7",
       "+test=config +seed=8",
-      "+test=short +seed=9"
+      "+test=short +seed=9",
+      "+test=bins +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
@@ -91,8 +92,7 @@
   "flow": {
     "config": "flow/btag_top/config.mk",
     "sdc": [
-      "constraints/btag_top.func.sdc",
-      "constraints/btag_top.shift.sdc"
+      "constraints/btag_top.func.sdc"
     ]
   },
   "goal": {

@@ -65,7 +65,8 @@
       "+test=resets +seed=6",
       "+test=cluster +seed=7",
       "+test=config +seed=8",
-      "+test=short +seed=9"
+      "+test=short +seed=9",
+      "+test=bins +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
@@ -78,8 +79,7 @@
   "flow": {
     "config": "flow/cone_engine/config.mk",
     "sdc": [
-      "constraints/cone_engine.func.sdc",
-      "constraints/cone_engine.shift.sdc"
+      "constraints/cone_engine.func.sdc"
     ]
   },
   "goal": {

@@ -20,7 +20,7 @@ TOP_ORFS_WORK := $(TOP_BUILD)/orfs
 TOP_SYNTH_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/synth, \
   $(TOP_RTL) $(TOP_VIEWS) $(TOP_FLOW)/config.mk constraints/btag_top.func.sdc,$(ORFS_DONT_USE))
 
-$(TOP_BUILD)/synth.v: $(TOP_SYNTH_STAMP) $(TOP_VIEWS)
+$(TOP_BUILD)/synth.v: $(TOP_SYNTH_STAMP) $(TOP_ENGINE_VIEWS)/cone_engine.lef
 	rm -f $@
 	$(call orfs_synth,$(TOP_FLOW)/config.mk,$(TOP_ORFS_WORK),$(TOP_THREADS))
 	cp $(TOP_ORFS_WORK)/results/asap7/btag_top/base/1_2_yosys.v $@

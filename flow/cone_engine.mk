@@ -63,6 +63,7 @@ ENGINE_ABSTRACT_STAMP := $(call content_stamp,$(ENGINE_BUILD)/stamps/abstract, \
 $(ENGINE_ABSTRACT)/cone_engine.lef: $(ENGINE_BUILD)/placed.odb $(ENGINE_ABSTRACT_STAMP)
 	rm -rf $(ENGINE_ABSTRACT)
 	$(call openroad_stage,$(ENGINE_THREADS),$(ENGINE_FLOW)/abstract.tcl,$(ENGINE_BUILD)/logs/abstract_ff.log,$(ENGINE_ENV) ENGINE_CORNER=FF)
+	$(call openroad_stage,$(ENGINE_THREADS),$(ENGINE_FLOW)/abstract.tcl,$(ENGINE_BUILD)/logs/abstract_tt.log,$(ENGINE_ENV) ENGINE_CORNER=TT)
 	$(call openroad_stage,$(ENGINE_THREADS),$(ENGINE_FLOW)/abstract.tcl,$(ENGINE_BUILD)/logs/abstract_ss.log,$(ENGINE_ENV) ENGINE_CORNER=SS)
 
 engine-abstract: $(ENGINE_ABSTRACT)/cone_engine.lef

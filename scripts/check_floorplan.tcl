@@ -1,6 +1,6 @@
 set level $::env(LEVEL)
-set floorplan_db $::env(FLOORPLAN_ODB)
-set placed_db [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : ""}]
+set check $::env(CHECK)
+set database $::env(ODB)
 set failures 0
 set passes 0
 
@@ -92,6 +92,11 @@ proc trace_chains {block} {
           set next [[$inst findITerm QN] getNet]
           break
         }
+        # A hardened block's chains are judged at its own level, so the trace steps over it.
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+          set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
+          break
+        }
         if {[regexp {^(BUF|INV|HB)} $master] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
           set next [[$inst findITerm Y] getNet]
           break
@@ -148,7 +153,7 @@ proc judge_halo {block keepout} {
 }
 
 # ENGINE
-proc check_engine {floorplan_db placed_db} {
+proc check_engine {floorplan_db} {
   read_db $floorplan_db
   set block [ord::get_db_block]
   lassign [box_um $block [$block getDieArea]] die_west die_south die_east die_north
@@ -205,15 +210,10 @@ proc check_engine {floorplan_db placed_db} {
   set text [flow_text [glob flow/cone_engine/*.tcl]]
   judge layers/signal [regexp {set_routing_layers -signal M2-M5 -clock M2-M5} $text] "engine signal and clock routing on M2-M5"
   judge layers/grid [expr {![regexp {M[6-9]} [flow_text flow/cone_engine/pdn.tcl]]}] "engine grid below M6"
-
-  if {$placed_db ne ""} {
-    read_db $placed_db
-    judge_chains [ord::get_db_block] $::chain_count(ENGINE_SCAN_CHAINS)
-  }
 }
 
 # TOP
-proc check_top {floorplan_db placed_db} {
+proc check_top {floorplan_db} {
   read_db $floorplan_db
   set block [ord::get_db_block]
   lassign [box_um $block [$block getDieArea]] die_west die_south die_east die_north
@@ -270,20 +270,24 @@ proc check_top {floorplan_db placed_db} {
   set text [flow_text [glob flow/btag_top/*.tcl]]
   judge layers/signal [regexp {set_routing_layers -signal M2-M7} $text] "top signal routing on M2-M7"
   judge layers/grid [regexp {M8} [flow_text flow/btag_top/pdn.tcl]] "top grid mesh on M8 and M9"
+}
 
-  if {$placed_db ne ""} {
-    read_db $placed_db
-    judge_chains [ord::get_db_block] [expr {$::chain_count(ENGINES) * $::chain_count(ENGINE_SCAN_CHAINS) + $::chain_count(SPINE_SCAN_CHAINS) + $::chain_count(CTL_SCAN_CHAINS)}]
+# One database a session, because OpenROAD reads a second one only into a fresh session.
+switch "$level $check" {
+  "cone_engine floorplan" { check_engine $database }
+  "btag_top floorplan" { check_top $database }
+  "cone_engine chains" {
+    read_db $database
+    judge_chains [ord::get_db_block] $chain_count(ENGINE_SCAN_CHAINS)
   }
+  "btag_top chains" {
+    read_db $database
+    judge_chains [ord::get_db_block] [expr {$chain_count(ENGINES) * $chain_count(ENGINE_SCAN_CHAINS) + $chain_count(SPINE_SCAN_CHAINS) + $chain_count(CTL_SCAN_CHAINS)}]
+  }
+  default { error "unknown check $level $check" }
 }
 
-switch $level {
-  cone_engine { check_engine $floorplan_db $placed_db }
-  btag_top { check_top $floorplan_db $placed_db }
-  default { error "unknown level $level" }
-}
-
-puts "floorplan check $level: $passes passed, $failures failed"
+puts "floorplan check $level $check: $passes passed, $failures failed"
 if {$failures || !$passes} {
   exit 1
 }

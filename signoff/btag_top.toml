@@ -23,7 +23,7 @@ model = ["model/sram/fakeram7_64x28.sv"]
 name = "cone_engine"
 lef = "build/cone_engine/abstract/cone_engine.lef"
 gds = "build/cone_engine/final.gds"
-lib = { slow = "build/cone_engine/abstract/cone_engine_ss.lib", fast = "build/cone_engine/abstract/cone_engine_ff.lib" }
+lib = { slow = "build/cone_engine/abstract/cone_engine_ss.lib", typical = "build/cone_engine/abstract/cone_engine_tt.lib", fast = "build/cone_engine/abstract/cone_engine_ff.lib" }
 
 # MODES
 [[mode]]
@@ -34,7 +34,60 @@ sdc = ["constraints/btag_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/btag_top.shift.sdc"]
 
-# SCAN
+# SCAN AND SHIFT PORT BUDGETS
+# The scan chains on clk keep a short budget in func, where they carry no data, and the tester's
+# full figure in shift. The last chain is on ctl_clk and gets that port's budget.
+[[timing.port]]
+name = "scan_in[122]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[122]"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# In shift mode the functional ports keep their func budgets.
+[[timing.port]]
+name = "trk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "seed_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "score_*"
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "clu_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -35,6 +35,8 @@ sdc = ["constraints/cone_engine.shift.sdc"]
 name = "*"
 input_ns = [0.015, 0.15]
 output_ns = [-0.015, 0.15]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3.5
 
 # SCAN
 [[inserted]]

@@ -927,9 +927,9 @@ module btag_tb;
   endtask
 
   // CONTEXT CREDITS
-  // Pairs of one-beat events with the second one's seeds held back by 0 to 31 cycles, so that its
-  // rounds start in every cycle around the return of the first one's credit. Then isolated events
-  // of two one-beat rounds, whose second round must not wait for the first one's scores.
+  // Pairs of one-beat events on idle engines, the second one's seeds held back by 0 to 31 cycles, so
+  // that its rounds start in every cycle around the return of the first one's credits. Then isolated
+  // events of two one-beat rounds, whose second round must not wait for the first one's scores.
   task automatic context_timing();
     btag_event event_data;
     longint gap;
@@ -941,6 +941,7 @@ module btag_tb;
       event_data = generator.make_event(0, 8, STYLE_JETS);
       seed_delay[plan.size()] = delay;
       add_event(event_data);
+      wait_scores(5000);
     end
     for (int i = 0; i < 4; i++) begin
       timed_event(generator.make_event(0, 8, STYLE_JETS), gap);

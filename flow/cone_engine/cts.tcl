@@ -1,0 +1,116 @@
+source flow/scripts/asap7.tcl
+source flow/scripts/checks.tcl
+source flow/scripts/reports.tcl
+source flow/cone_engine/corners.tcl
+set build $::env(ENGINE_BUILD)
+set macros {fakeram_256x64 fakeram7_64x28}
+
+read_asap7_corners {SS FF} $macros
+read_db $build/placed.odb
+set_asap7_rc
+set_asap7_dont_use
+read_sdc_strict constraints/cone_engine.func.sdc
+unset_case_analysis [get_ports scan_en]
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, balanced apart from the
+# registers. Their clock pins are taken off the net here and hung on the register tree below.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# CLOCK TREE
+# Without buffers every 30 um along the trunks, the sparse tree of the 96 clock gates drove
+# leaf buffers over 90 to 120 um of wire, 74 ps of slew at TT. The non-default rules are left
+# off because repair after the tree stops on them (ODB-0445).
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -distance_between_buffers 30 -macro_clustering_max_diameter 30 \
+  -repair_clock_nets -apply_ndr none
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCKS
+# Each SRAM gets a buffer of its own on the register tree, hung from the net whose arrival
+# puts the SRAM about 50 ps ahead of the registers that drive its inputs. That covers the
+# SRAM input hold of 50 ps by skew, and the read data gains the same margin.
+set lead 50e-12
+set buffer_delay 25e-12
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_*clk_regs [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [get_pins [[$iterm getInst] getName]/Y]
+        set arrival [dict get [::clock_arrival::at_vertex [lindex [$driver vertices] 0] rise] clk ss]
+        lassign [$iterm getAvgXY] found x y
+        lappend tree_nets [list $net $arrival $x $y]
+      }
+    }
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set hung 0
+foreach sram $srams {
+  set name [$sram getName]
+  set sum 0.0
+  set count 0
+  foreach start [all_fanin -to [get_pins $name/*_in*] -startpoints_only -flat] {
+    if {[get_property $start direction] ne "input" || ![sta::is_clock $start]} { continue }
+    set sum [expr {$sum + [dict get [::clock_arrival::at_vertex [lindex [$start vertices] 0] rise] clk ss]}]
+    incr count
+  }
+  set target [expr {$sum / $count - $lead - $buffer_delay}]
+  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+
+  # arrival error in ps plus a fifth of a ps for each micron of wire to the SRAM
+  set best {}
+  foreach candidate $tree_nets {
+    lassign $candidate net arrival x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set cost [expr {abs($arrival - $target) * 1e12 + 0.2 * $distance}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $net $x $y]
+    }
+  }
+  lassign $best cost net x y
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$hung]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block sram_clock_net_$hung]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  [$sram findITerm clk] connect $leaf
+  puts [format "sram clock: %s from %s, %d registers at %.1f ps" $name [$net getName] $count \
+    [expr {$sum / $count * 1e12}]]
+  incr hung
+}
+global_connect
+
+# TIMING REPAIR
+# Sourcing the SDC again with the tree built lets the port budgets count from the mean arrival.
+read_sdc constraints/cone_engine.func.sdc
+unset_case_analysis [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+global_connect
+
+# CHECKS
+check_constrained
+check_cells
+check_supplies {VDD VSS} $build/reports
+write_db $build/cts.odb

@@ -1,0 +1,62 @@
+Runs
+====
+
+Every run below was made from the commit named in the README at the time it landed.
+Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAM views, 30 ps setup uncertainty and ideal clocks, so every figure that rests on the typical-only SRAM view or on the engine abstract is an estimate.
+Hold is not judged before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - cone_engine
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 35,970 cells, 4,729 um2 of cells
+     - ``r01_engine_synthesis.rst``
+   * - r02
+     - cone_engine
+     - placement
+     - +2.3
+     - 0
+     - +17.5 (ideal clock)
+     - 0
+     - not routed
+     - 35,378 cells, 5,090 um2, 53.5%
+     - ``r02_engine_placement.rst``
+   * - r03
+     - btag_top
+     - placement
+     - +73.1
+     - 0
+     - not judged
+     - not run
+     - not routed
+     - 24,079 spine cells, 3,970 um2
+     - ``r03_top_placement.rst``
+   * - r04
+     - both
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - engine 24 then 28 of 30, top 28 of 30
+     - ``r04_mutants.rst``
+
+Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``.
