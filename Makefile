@@ -17,8 +17,9 @@ help:
 	@echo "make function-NAME          signoff lock, design, bench and mutants of one level"
 
 # FUNCTION
-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_LOGS)/signoff_$*
+function-cone_engine function-btag_top:
+	signoff run signoff/$(@:function-%=%).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(CI_LOGS)/signoff_$(@:function-%=%)
 
 # CONSTRAINTS BEFORE ROUTING
 early-cone_engine: $(ENGINE_BUILD)/placed.odb

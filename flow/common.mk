@@ -9,8 +9,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 define content_stamp
 $(shell mkdir -p $(dir $(1)) && \
   { echo '$(strip $(3))'; for f in $(sort $(2)); do echo "$$f"; cat "$$f" 2>/dev/null || echo missing; done; } \
-  | sha256sum > $(1).new && \
-  if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi)$(1)
+  | sha256sum > $(1).new.$$$$ && \
+  if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi)$(1)
 endef
 
 # ORFS SYNTHESIS

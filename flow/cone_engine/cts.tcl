@@ -43,6 +43,7 @@ estimate_parasitics -placement
 # SRAM input hold of 50 ps by skew, and the read data gains the same margin.
 set lead 50e-12
 set buffer_delay 25e-12
+puts [format "clock tree: setup slack %.1f ps before repair" [worst_slack -max]]
 set tree_nets {}
 foreach net [$block getNets] {
   if {[string match clknet_*clk_regs [$net getName]]} {
@@ -64,7 +65,7 @@ foreach sram $srams {
   set name [$sram getName]
   set sum 0.0
   set count 0
-  foreach start [all_fanin -to [get_pins $name/*_in*] -startpoints_only -flat] {
+  foreach start [get_fanin -to [get_pins $name/*_in*] -startpoints_only -flat] {
     if {[get_property $start direction] ne "input" || ![sta::is_clock $start]} { continue }
     set sum [expr {$sum + [dict get [::clock_arrival::at_vertex [lindex [$start vertices] 0] rise] clk ss]}]
     incr count

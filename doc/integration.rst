@@ -1,0 +1,38 @@
+Integration notes
+=================
+
+These notes are for the chip team that places two Ciezar-BTAG blocks, one for each detector half.
+Ports, words and registers are in the interface note, and the function in the specification.
+
+Placement and pins
+------------------
+
+- The block is 275.2 x 308.6 um, with the track, seed, control-port and scan pins and the clock pin on the south edge, the score pins on the north edge, and the cluster bus on M6 at the west (in) and east (out) edges, bit k of both sides on the same row.
+- The block routes M1 to M7.
+  Its supply is an M8 and M9 mesh, whose M9 straps are its supply pins.
+- The clock pin is the root of the block's own H-tree, so the chip's tree should end at the pin with a single driver.
+
+Timing
+------
+
+- Port budgets count from the mean clock arrival at the block's registers: 550 ps for tracks, 450 ps for seeds, 500 ps for scores, 400 ps for the cluster bus and 4 ns for the control port, each way.
+  The block's registers on port paths lie within 30 ps of that mean.
+- The cluster bus has exactly four register stages from ``clu_in`` to ``clu_out`` and keeps running through a core reset.
+  The stations must not be bypassed or duplicated, because the neighbour counts on that latency.
+- ``ctl_clk`` is asynchronous to ``clk``, and the control handshake crosses through two-flop synchronizers.
+
+Bring-up
+--------
+
+- Both clocks must run during either reset.
+  ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ctl_rst_n`` for at least 8 ``ctl_clk`` cycles.
+- The engine settings (significance edges, cone radius, template and vertex tables) are not reset.
+  They must be loaded through the engine window after power-up, and they survive later core resets.
+- After a core reset the track and seed sources restart with the first beat and first seed of the oldest event without complete scores.
+
+Test
+----
+
+- ``scan_en`` is held at 0 in functional mode.
+  The block has S = 123 scan chains: 96 through the four engines, 26 in the spine on ``clk`` and one on ``ctl_clk``.
+- The scan flops have only an inverted output, so data inverts at every flop of a chain.
