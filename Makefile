@@ -18,14 +18,18 @@ help:
 
 # FUNCTION
 function-cone_engine function-btag_top:
+	rm -rf $(CI_LOGS)/signoff_$(@:function-%=%)
 	signoff run signoff/$(@:function-%=%).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(CI_LOGS)/signoff_$(@:function-%=%)
 
 # CONSTRAINTS BEFORE ROUTING
+# A folder left by an interrupted run makes signoff refuse it, so each run starts from none.
 early-cone_engine: $(ENGINE_BUILD)/placed.odb
+	rm -rf $(CI_LOGS)/early_cone_engine
 	signoff run signoff/cone_engine.toml --early $(ENGINE_BUILD)/placed.odb --out $(CI_LOGS)/early_cone_engine
 
 early-btag_top: $(TOP_BUILD)/floorplan.odb
+	rm -rf $(CI_LOGS)/early_btag_top
 	signoff run signoff/btag_top.toml --early $(TOP_BUILD)/floorplan.odb --out $(CI_LOGS)/early_btag_top
 
 # FLOORPLAN AND SCAN TARGETS

@@ -67,3 +67,69 @@ $(ENGINE_ABSTRACT)/cone_engine.lef: $(ENGINE_BUILD)/placed.odb $(ENGINE_ABSTRACT
 	$(call openroad_stage,$(ENGINE_THREADS),$(ENGINE_FLOW)/abstract.tcl,$(ENGINE_BUILD)/logs/abstract_ss.log,$(ENGINE_ENV) ENGINE_CORNER=SS)
 
 engine-abstract: $(ENGINE_ABSTRACT)/cone_engine.lef
+
+# CLOCK TREE AND REPAIR
+# The stages after placement run on six threads. Each writes its database, and each database
+# is then reported one corner a session, so that no figure mixes the slow and fast libraries.
+ENGINE_BACKEND_THREADS := 6
+ENGINE_BACKEND_TCL = $(ENGINE_SHARED_TCL) $(ENGINE_FLOW)/corners.tcl
+ENGINE_STAGE_REPORT_STAMP := $(call content_stamp,$(ENGINE_BUILD)/stamps/stage_report, \
+  $(ENGINE_FLOW)/stage_report.tcl constraints/cone_engine.func.sdc $(ENGINE_SHARED_TCL))
+
+# $(ENGINE_BUILD)/reports/STAGE_CORNER.txt, corner in lower case
+$(ENGINE_BUILD)/reports/%.txt: $(ENGINE_STAGE_REPORT_STAMP)
+	$(call openroad_stage,$(ENGINE_BACKEND_THREADS),$(ENGINE_FLOW)/stage_report.tcl,$(ENGINE_BUILD)/logs/report_$*.log, \
+	  $(ENGINE_ENV) ENGINE_STAGE=$(firstword $(subst _, ,$*)) ENGINE_CORNER=$(shell echo $(lastword $(subst _, ,$*)) | tr a-z A-Z))
+
+ENGINE_CORNER_REPORTS = $(foreach corner,ss ff tt,$(ENGINE_BUILD)/reports/$(1)_$(corner).txt)
+
+ENGINE_CTS_STAMP := $(call content_stamp,$(ENGINE_BUILD)/stamps/cts, \
+  $(ENGINE_FLOW)/cts.tcl $(ENGINE_SDC) $(ENGINE_BACKEND_TCL))
+
+$(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/placed.odb $(ENGINE_CTS_STAMP)
+	rm -f $@
+	$(call openroad_stage,$(ENGINE_BACKEND_THREADS),$(ENGINE_FLOW)/cts.tcl,$(ENGINE_BUILD)/logs/cts.log,$(ENGINE_ENV))
+
+$(call ENGINE_CORNER_REPORTS,cts): $(ENGINE_BUILD)/cts.odb
+
+engine-cts: $(ENGINE_BUILD)/cts.odb $(call ENGINE_CORNER_REPORTS,cts)
+
+# ROUTING
+ENGINE_ROUTE_STAMP := $(call content_stamp,$(ENGINE_BUILD)/stamps/route, \
+  $(ENGINE_FLOW)/route.tcl $(ENGINE_SDC) $(ENGINE_BACKEND_TCL))
+
+$(ENGINE_BUILD)/routed.odb: $(ENGINE_BUILD)/cts.odb $(ENGINE_ROUTE_STAMP)
+	rm -f $@
+	$(call openroad_stage,$(ENGINE_BACKEND_THREADS),$(ENGINE_FLOW)/route.tcl,$(ENGINE_BUILD)/logs/route.log,$(ENGINE_ENV))
+
+$(call ENGINE_CORNER_REPORTS,routed): $(ENGINE_BUILD)/routed.odb
+
+engine-route: $(ENGINE_BUILD)/routed.odb $(call ENGINE_CORNER_REPORTS,routed)
+
+# FILL, DEF AND GDS
+# The KLayout technology names its LEFs relative to the DEF's folder, so it is written into the
+# build folder beside final.def. A GDS streamed from elsewhere loses its vias with a warning only.
+ENGINE_FINAL_STAMP := $(call content_stamp,$(ENGINE_BUILD)/stamps/final, \
+  $(ENGINE_FLOW)/final.tcl $(ENGINE_SDC) $(ENGINE_BACKEND_TCL))
+ENGINE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+ENGINE_GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/routed.odb $(ENGINE_FINAL_STAMP)
+	rm -f $@ $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.gds
+	$(call openroad_stage,$(ENGINE_BACKEND_THREADS),$(ENGINE_FLOW)/final.tcl,$(ENGINE_BUILD)/logs/final.log,$(ENGINE_ENV))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ENGINE_BUILD)/klayout.lyt --lef-files $(ENGINE_GDS_LEFS) --reference-dir $(ENGINE_BUILD)
+	cd $(ENGINE_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cone_engine \
+	  -rd in_def=final.def -rd in_files="$(ENGINE_GDS_CELLS)" -rd seal_file="" \
+	  -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1
+
+$(ENGINE_BUILD)/final.gds $(ENGINE_BUILD)/final.def: $(ENGINE_BUILD)/final.odb
+
+$(call ENGINE_CORNER_REPORTS,final): $(ENGINE_BUILD)/final.odb
+
+engine-final: $(ENGINE_BUILD)/final.odb $(call ENGINE_CORNER_REPORTS,final)
+
+.PHONY: engine-cts engine-route engine-final

@@ -43,4 +43,6 @@ Repair split it with buffers and clones, and a second pass of ``repair_design`` 
 The worst path runs from a template bank's read data through the bank return in ``bank_xbar`` to the term register of a lane (23 cells, 939 ps).
 It relies on the read data being split and subtracted in the cycle after the read, and it gains the 50 ps by which the SRAM clock pins are to be hung ahead of the registers once the tree is built.
 If that margin is lost after the clock tree, the lane must register the raw word before the subtract, which the 16-cycle count allows.
+Fifteen cells drive nothing, such as the logic of the ``cone_match`` entry fields that ``lane_dispatch`` replaces, because synthesis keeps the module boundaries.
+They are listed here until the RTL drops those fields.
 Not run: clock tree, hold repair, routing, FF timing and shift-mode timing of the placed block.

@@ -27,7 +27,8 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 # Without buffers every 30 um along the trunks, the sparse tree of the 96 clock gates drove
 # leaf buffers over 90 to 120 um of wire, 74 ps of slew at TT. The non-default rules are left
-# off because repair after the tree stops on them (ODB-0445).
+# off, since repair after the tree and at global route has stopped on them on this machine
+# (ODB-0445, GRT-0183).
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -distance_between_buffers 30 -macro_clustering_max_diameter 30 \
@@ -38,29 +39,31 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM CLOCKS
-# Each SRAM gets a buffer of its own on the register tree, hung from the net whose arrival
-# puts the SRAM about 50 ps ahead of the registers that drive its inputs. That covers the
-# SRAM input hold of 50 ps by skew, and the read data gains the same margin.
-set lead 50e-12
-set buffer_delay 25e-12
+# Each SRAM gets a BUFx12f of its own beside its clock pin, fed from the register tree net
+# whose arrival, with 30 ps for the buffer and the wire, puts the SRAM 50 ps ahead of the
+# registers that drive its inputs. That covers the SRAM input hold of 50 ps by skew, and the
+# read data gains the same margin. The buffer sits at the pin, because the 25 fF of the pin at
+# the end of a long wire gave 126 ps of slew. The root net is left out, since long wires on it
+# would delay every register, so the SRAMs lead by about 35 ps and hold repair covers the rest.
 puts [format "clock tree: setup slack %.1f ps before repair" [worst_slack -max]]
 set tree_nets {}
 foreach net [$block getNets] {
-  if {[string match clknet_*clk_regs [$net getName]]} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [get_pins [[$iterm getInst] getName]/Y]
-        set arrival [dict get [::clock_arrival::at_vertex [lindex [$driver vertices] 0] rise] clk ss]
-        lassign [$iterm getAvgXY] found x y
-        lappend tree_nets [list $net $arrival $x $y]
-      }
+  if {![string match clknet_*clk_regs [$net getName]] || [$net getName] eq "clknet_0_clk_regs"} { continue }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [get_pins [[$iterm getInst] getName]/Y]
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$driver vertices] 0] rise] clk ss]
+      lassign [$iterm getAvgXY] found x y
+      lappend tree_nets [list $net $arrival $x $y]
     }
   }
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set hung 0
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set lead 50e-12
+set delay 30e-12
+set targets {}
 foreach sram $srams {
   set name [$sram getName]
   set sum 0.0
@@ -70,31 +73,39 @@ foreach sram $srams {
     set sum [expr {$sum + [dict get [::clock_arrival::at_vertex [lindex [$start vertices] 0] rise] clk ss]}]
     incr count
   }
-  set target [expr {$sum / $count - $lead - $buffer_delay}]
+  set target [expr {$sum / $count - $lead}]
   lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
 
-  # arrival error in ps plus a fifth of a ps for each micron of wire to the SRAM
+  # arrival error in ps plus a fifth of a ps for each micron of wire to the buffer
   set best {}
   foreach candidate $tree_nets {
     lassign $candidate net arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set cost [expr {abs($arrival - $target) * 1e12 + 0.2 * $distance}]
+    set cost [expr {abs($arrival + $delay - $target) * 1e12 + 0.2 * $distance}]
     if {![llength $best] || $cost < [lindex $best 0]} {
-      set best [list $cost $net $x $y]
+      set best [list $cost $net]
     }
   }
-  lassign $best cost net x y
-  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$hung]
-  $buffer setLocation $x $y
+  set index [llength $targets]
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block sram_clock_net_$hung]
+  set leaf [odb::dbNet_create $block sram_clock_net_$index]
   $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect [lindex $best 1]
   [$buffer findITerm Y] connect $leaf
   [$sram findITerm clk] connect $leaf
-  puts [format "sram clock: %s from %s, %d registers at %.1f ps" $name [$net getName] $count \
-    [expr {$sum / $count * 1e12}]]
-  incr hung
+  lappend targets [list $name [lindex $best 1] $target]
+}
+
+estimate_parasitics -placement
+worst_slack -max
+foreach entry $targets {
+  lassign $entry name net target
+  set clock_pin [get_pins $name/clk]
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] clk ss]
+  puts [format "sram clock: %s from %s at %.1f ps, %.1f ps wanted" $name [$net getName] \
+    [expr {$arrival * 1e12}] [expr {$target * 1e12}]]
 }
 global_connect
 

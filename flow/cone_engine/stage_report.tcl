@@ -40,7 +40,6 @@ set capacitance_violations [sta::max_capacitance_violation_count]
 
 # CLOCK ARRIVAL
 # Register latencies midway between early and late, as the port budgets count them.
-set corner_key [lindex [sta::corners] 0]
 set arrivals {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
   dict set arrivals [get_full_name $pin] [expr {[lindex [dict values $corners] 0] * 1e12}]

@@ -27,7 +27,7 @@ Placed timing is at SS with ideal clocks, and rests on the typical-only SRAM vie
 | engine starting utilization | 54% | 53.8% | r02 |
 | plain channels between engines | at most 12 um | 10.8 um | r03 |
 | scan chains | at most 300 flops | engine 230, spine 266 | r02, r03 |
-| setup and hold uncertainty, OCV | 30 ps, 8 ps, 5% | in both levels' SDC; hold not judged yet | r02, r03 |
+| setup and hold uncertainty, OCV | 30 ps, 8 ps, 5% | in both levels' SDC, hold not judged yet | r02, r03 |
 | insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | not run (no clock tree) | |
 | hold buffers | under 10% of cell area | not run | |
 | static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | not run | |
@@ -35,7 +35,11 @@ Placed timing is at SS with ideal clocks, and rests on the typical-only SRAM vie
 
 ## What is closed and what is open
 
-- Closed: specification, interface note and review table; RTL of both levels; reference model and testbench (ten runs, 17 s); mutants (engine 28 of 30 and 17 of 20, top 28 of 30 and 19 of 20); both levels placed with timing met at SS; `signoff run --early` passes at both levels.
+- Closed:
+  - the specification, the interface note and the design review table
+  - the RTL of both levels, the reference model and the testbench (ten runs, 17 s)
+  - mutants (engine 28 of 30 and 17 of 20, top 28 of 30 and 19 of 20)
+  - both levels placed with setup met at SS, and `signoff run --early` passing at both levels
 - Open: the cell count and the die (275 x 309 um against about 248 x 270 um) are over the plan, as listed in `signoff/pending`.
   Clock trees (the H-tree of the specification), hold, routing, GDS, hand-off views, flat timing, IR drop, coverage, gate-level simulation and the full sign-off run are not done.
   RTL freeze is not declared.
