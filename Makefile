@@ -14,12 +14,12 @@ help:
 	@echo "make ci                     the landing checks (the project's test command)"
 	@echo "make engine-place           cone_engine through placement"
 	@echo "make top-place              btag_top through placement"
-	@echo "make function-NAME          signoff lock, design, bench and mutants of one level"
+	@echo "make function-NAME          signoff lock, design, bench, coverage and mutants of one level"
 
 # FUNCTION
 function-cone_engine function-btag_top:
 	rm -rf $(CI_LOGS)/signoff_$(@:function-%=%)
-	signoff run signoff/$(@:function-%=%).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/$(@:function-%=%).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(CI_LOGS)/signoff_$(@:function-%=%)
 
 # CONSTRAINTS BEFORE ROUTING

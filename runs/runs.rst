@@ -58,5 +58,15 @@ Hold is not judged before the clock tree.
      -
      - engine 24 then 28 of 30, top 28 of 30
      - ``r04_mutants.rst``
+   * - r05
+     - both
+     - coverage
+     -
+     -
+     -
+     -
+     -
+     - lines and branches: engine 98.5% and 98.6%, top 99.2% and 99.3%
+     - this table
 
 Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``.

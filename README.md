@@ -27,6 +27,7 @@ Placed timing is at SS with ideal clocks, and rests on the typical-only SRAM vie
 | engine starting utilization | 54% | 53.8% | r02 |
 | plain channels between engines | at most 12 um | 10.8 um | r03 |
 | scan chains | at most 300 flops | engine 230, spine 266 | r02, r03 |
+| coverage | 90% of lines and branches | engine 98.5% and 98.6%, top 99.2% and 99.3% | r05 |
 | setup and hold uncertainty, OCV | 30 ps, 8 ps, 5% | in both levels' SDC, hold not judged yet | r02, r03 |
 | insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | not run (no clock tree) | |
 | hold buffers | under 10% of cell area | not run | |
@@ -38,10 +39,10 @@ Placed timing is at SS with ideal clocks, and rests on the typical-only SRAM vie
 - Closed:
   - the specification, the interface note and the design review table
   - the RTL of both levels, the reference model and the testbench (ten runs, 17 s)
-  - mutants (engine 28 of 30 and 17 of 20, top 28 of 30 and 19 of 20)
+  - mutants (engine 28 of 30 and 17 of 20, top 28 of 30 and 19 of 20) and coverage, both in CI
   - both levels placed with setup met at SS, and `signoff run --early` passing at both levels
 - Open: the cell count and the die (275 x 309 um against about 248 x 270 um) are over the plan, as listed in `signoff/pending`.
-  Clock trees (the H-tree of the specification), hold, routing, GDS, hand-off views, flat timing, IR drop, coverage, gate-level simulation and the full sign-off run are not done.
+  Clock trees (the H-tree of the specification), hold, routing, GDS, hand-off views, flat timing, IR drop, gate-level simulation and the full sign-off run are not done.
   RTL freeze is not declared.
 
 ## Building and testing
@@ -49,14 +50,14 @@ Placed timing is at SS with ideal clocks, and rests on the typical-only SRAM vie
 The project needs the machine's installed tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD, Yosys, Verilator and KLayout, and the **`signoff`** command, which is the project's sign-off.
 
 The test command is `make ci`, which CI runs through `.ci/run`.
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the engine flow through placement with its fatal checks, `signoff run --early` on the placed engine and on the top floorplan, and the floorplan and scan check (`scripts/check_floorplan.tcl`), which must also reject a floorplan with a turned bank.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the engine flow through placement with its fatal checks, `signoff run --early` on the placed engine and on the top floorplan, and the floorplan and scan check (`scripts/check_floorplan.tcl`), which must also reject a floorplan with a turned bank.
 
 | command | what it does |
 |---|---|
 | `make engine-place` | `cone_engine` synthesis, floorplan, grid, scan and placement into `build/cone_engine/` |
 | `make engine-abstract` | the engine's LEF and SS, TT and FF Liberty views for the top |
 | `make top-place` | `btag_top` synthesis, floorplan, grid, scan and placement into `build/btag_top/` |
-| `make function-cone_engine`, `make function-btag_top` | sign-off lock, design, bench and mutants of one level |
+| `make function-cone_engine`, `make function-btag_top` | sign-off lock, design, bench, coverage and mutants of one level |
 
 Each stage saves its database and is redone only when the content of its inputs changes.
 
