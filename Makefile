@@ -58,6 +58,42 @@ check-floorplan-fault: $(ENGINE_BUILD)/floorplan.odb
 	grep -q "FAIL macros/west_column" $(CI_LOGS)/bad_floorplan.log
 	echo "the floorplan check rejects a turned bank"
 
+# SCAN SHIFT AND FOUR-STATE SIMULATIONS
+CHECKS := build/checks
+
+.PHONY: scan-shift scan-shift-fault four-state four-state-fault
+
+scan-shift: $(ENGINE_BUILD)/placed.odb $(TOP_BUILD)/placed.odb
+	scripts/scan_shift.sh
+
+four-state: $(ENGINE_BUILD)/synth.v $(TOP_BUILD)/synth.v
+	scripts/four_state.sh
+
+# The scan check must reject a chain one flop short and a chain cut in the middle, at both levels.
+scan-shift-fault: $(ENGINE_BUILD)/placed.odb $(TOP_BUILD)/placed.odb
+	mkdir -p $(CHECKS)/fault
+	SOURCE_ODB=$(ENGINE_BUILD)/placed.odb FAULT_ODB=$(CHECKS)/fault/cone_engine.odb SKIP_CHAIN=5 CUT_CHAIN=17 \
+	  openroad -no_init -no_splash -exit tests/cases/break_chains.tcl
+	SOURCE_ODB=$(TOP_BUILD)/placed.odb FAULT_ODB=$(CHECKS)/fault/btag_top.odb SKIP_CHAIN=100 CUT_CHAIN=122 \
+	  openroad -no_init -no_splash -exit tests/cases/break_chains.tcl
+	if ENGINE_ODB=$(CHECKS)/fault/cone_engine.odb TOP_ODB=$(CHECKS)/fault/btag_top.odb WORK=$(CHECKS)/scan_shift_fault \
+	  scripts/scan_shift.sh > $(CHECKS)/scan_shift_fault.log 2>&1; then \
+	  echo "the scan check passed broken chains"; exit 1; fi
+	grep -q "FAIL cone_engine chain 5: 229 flops, stitched with 230" $(CHECKS)/scan_shift_fault.log
+	grep -q "FAIL cone_engine chain 17: pattern does not come out" $(CHECKS)/scan_shift_fault.log
+	grep -q "FAIL btag_top chain 100: 265 flops, stitched with 266" $(CHECKS)/scan_shift_fault.log
+	grep -q "FAIL btag_top chain 122: pattern does not come out" $(CHECKS)/scan_shift_fault.log
+	echo "the scan check rejects broken chains"
+
+# The four-state check must reject a run in which the core reset is never asserted.
+four-state-fault: $(ENGINE_BUILD)/synth.v $(TOP_BUILD)/synth.v
+	mkdir -p $(CHECKS)
+	if STIMULUS=tests/cases/no_core_reset.args WORK=$(CHECKS)/four_state_fault \
+	  scripts/four_state.sh > $(CHECKS)/four_state_fault.log 2>&1; then \
+	  echo "the four-state check passed a run without the core reset"; exit 1; fi
+	grep -q "FAIL trk_ready: unknown" $(CHECKS)/four_state_fault.log
+	echo "the four-state check rejects a run without the core reset"
+
 # LANDING CHECKS
 ci:
 	rm -rf $(CI_LOGS)
@@ -70,4 +106,6 @@ ci:
 	  'floorplan_check_fault|$(MAKE) --no-print-directory check-floorplan-fault' \
 	  'top_floorplan|$(MAKE) --no-print-directory engine-abstract top-floorplan' \
 	  'top_early|$(MAKE) --no-print-directory early-btag_top' \
-	  'top_floorplan_check|$(MAKE) --no-print-directory check-floorplan-btag_top'
+	  'top_floorplan_check|$(MAKE) --no-print-directory check-floorplan-btag_top' \
+	  'four_state|$(MAKE) --no-print-directory four-state' \
+	  'four_state_fault|$(MAKE) --no-print-directory four-state-fault'

@@ -41,6 +41,7 @@ Placed timing is at SS with ideal clocks, and rests on the typical-only SRAM vie
   - the RTL of both levels, the reference model and the testbench (ten runs, 17 s)
   - mutants (engine 28 of 30 and 17 of 20, top 28 of 30 and 19 of 20) and coverage, both in CI
   - both levels placed with setup met at SS, and `signoff run --early` passing at both levels
+  - the scan shift through all 147 chain copies of both placed levels, and the four-state reset simulation of the top
 - Open: the cell count and the die (275 x 309 um against about 248 x 270 um) are over the plan, as listed in `signoff/pending`.
   Clock trees (the H-tree of the specification), hold, routing, GDS, hand-off views, flat timing, IR drop, gate-level simulation and the full sign-off run are not done.
   RTL freeze is not declared.
@@ -50,7 +51,8 @@ Placed timing is at SS with ideal clocks, and rests on the typical-only SRAM vie
 The project needs the machine's installed tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD, Yosys, Verilator and KLayout, and the **`signoff`** command, which is the project's sign-off.
 
 The test command is `make ci`, which CI runs through `.ci/run`.
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the engine flow through placement with its fatal checks, `signoff run --early` on the placed engine and on the top floorplan, and the floorplan and scan check (`scripts/check_floorplan.tcl`), which must also reject a floorplan with a turned bank.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the engine flow through placement with its fatal checks, `signoff run --early` on the placed engine and on the top floorplan, the floorplan and scan check (`scripts/check_floorplan.tcl`), which must also reject a floorplan with a turned bank, and the four-state reset simulation of the top (`scripts/four_state.sh`), which must also reject a run without the core reset.
+`make scan-shift` shifts a pattern through every scan chain of both placed levels (`scripts/scan_shift.sh`, about 4 minutes) and is run outside CI, because CI does not place the top. `doc/checks.rst` gives both simulations and their results.
 
 | command | what it does |
 |---|---|
