@@ -68,5 +68,15 @@ Hold is not judged before the clock tree.
      -
      - lines and branches: engine 98.5% and 98.6%, top 99.2% and 99.3%
      - this table
+   * - r06
+     - both
+     - scan shift, four-state reset
+     -
+     -
+     -
+     -
+     -
+     - 147 of 147 chain copies at their stitched lengths, control outputs known after reset
+     - ``doc/checks.rst``
 
 Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``.
