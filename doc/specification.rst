@@ -920,6 +920,202 @@ The same views serve the R0 and the MY copies.
 Until the engine has its clock tree, the views are written from the placed database with an ideal clock, so they hold no insertion delay.
 The top should plan for about 200 ps inside the engine until views from the built tree replace them, and every figure that rests on these views is an estimate.
 
+Engine clock tree and routing
+-----------------------------
+
+The placed engine is taken on through the clock tree, timing repair, global and detailed routing, fill and GDS by our own OpenROAD stages.
+Each stage reads the database of the stage before it and writes its own, so a change reruns only the stages from the one that changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - stage
+     - database
+   * - ``engine-cts``
+     - clock tree, SRAM clock buffers, split of long clock nets, setup and hold repair, detailed placement
+     - ``build/cone_engine/cts.odb``
+   * - ``engine-route``
+     - global route, repair on its parasitics, detailed route, antenna check
+     - ``build/cone_engine/grouted.odb``, ``build/cone_engine/routed.odb``
+   * - ``engine-final``
+     - fill cells, DEF, GDS, LEF and Liberty views of the routed engine
+     - ``build/cone_engine/final.odb``, ``final.def``, ``final.gds``, ``views/``
+
+The stages run on six threads.
+After each of ``engine-cts``, ``engine-route`` and ``engine-final`` the database is reported at SS, TT and FF, one corner a session, into ``build/cone_engine/reports/STAGE_CORNER.txt``.
+Repair loads SS and FF together, so that a hold fix at FF cannot break setup at SS.
+The reports load one corner each, because sign-off judges each corner alone.
+Placement parasitics are estimated for the clock-tree report, and the routed and final reports use parasitics extracted with the platform's rules.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by ``clock_tree_synthesis`` from the tap at mid-height on the east edge.
+It has two parts:
+
+- the register tree, to the 1,790 free-running flops, four to five buffer levels deep;
+- the tree of the 96 clock gates, three levels, with a shallow tree below each gate to its 20 to 48 flops.
+
+The builder balances both parts to one insertion delay, and inserted seven delay buffers for it.
+Clock buffers are LVT ``BUFx4``, ``BUFx8`` and ``BUFx12f`` with a ``BUFx12f`` root, so the tree adds no SLVT cells.
+Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) and the clock is routed on M4 and M5.
+
+Three settings differ from the defaults:
+
+- Buffers every 30 um along the trunks.
+  Without them, the tree of the sparse clock gates drove its leaf buffers over 90 to 120 um of wire, with 74 ps of slew at TT.
+- Clustering of the clock gates within 30 um, for the same reason.
+- No non-default rules on the clock nets, because repair after the tree and at global route has stopped on them with this OpenROAD (ODB-0445, GRT-0183).
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins are taken off the clock net before the tree is built, since the builder would give them a macro tree balanced apart from the registers.
+Each SRAM then gets a ``BUFx12f`` of its own beside its clock pin.
+Its input is the register-tree net whose arrival, with 30 ps for the buffer and the wire, puts the SRAM 50 ps ahead of the mean of the registers that drive its inputs.
+The choice counts a fifth of a picosecond for each micron from the net's driver, so that a near net wins a close call.
+
+- The buffer sits at the pin.
+  A first version placed it at the tree net's driver, and the 25 fF pin at the end of 62 um of wire then saw 126 ps of slew and arrived 20 ps after its registers.
+- The root net of the register tree is left out, because five long wires on it would delay every register.
+  The SRAMs are therefore fed from the first level, and hold repair covers what is missing of the 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - lead on its input registers, routed, SS
+     - FF
+   * - ``g_bank[0]``
+     - 54.8 ps
+     - 34.4 ps
+   * - ``g_bank[1]``
+     - 56.0 ps
+     - 32.6 ps
+   * - ``g_bank[2]``
+     - 55.7 ps
+     - 35.3 ps
+   * - ``g_bank[3]``
+     - 57.6 ps
+     - 34.3 ps
+   * - ``u_vertex``
+     - 38.5 ps
+     - 19.9 ps
+
+The lead shrinks at FF, where the tree is faster, while the SRAM hold of 50 ps stays the same in its typical-only view.
+Hold repair adds the difference at FF.
+
+Long clock nets
+~~~~~~~~~~~~~~~
+
+After the SRAM buffers are connected, every clock net with more than 60 ps of slew at SS at any sink is split.
+Its sinks are cut in two along the longer side of the net, and the half away from the driver gets a copy of the driver at its centre, fed from the driver's own input net.
+The sinks keep their depth in the tree, so their arrival moves by a few picoseconds only.
+Three nets were split: the first level of the clock gates' tree (6 of 13 sinks moved) and the two first-level register nets that feed the SRAM buffers.
+With placement parasitics the worst clock-pin slew at TT fell from 68.0 to 50.9 ps against the limit of 60 ps.
+Once routed, the copy of the clock-gate net's driver reads 67.6 ps at its own input, because it stands at the centre of its sinks at the end of a long wire (see Results).
+
+Timing repair
+~~~~~~~~~~~~~
+
+After the tree, the SDC is read again with ``::clock_tree_built`` set, so the clock is propagated and the port budgets count from the register nearest the mean arrival.
+Scan enable is left free, as in placement, so shift paths are repaired with the rest.
+
+- Setup is repaired with a margin of 10 ps, and again at global route with 5 ps.
+- Hold is repaired with a margin of 8 ps, because hold inside a block reads 4 to 6 ps worse in flat timing than alone.
+- Hold buffers may take up to 20% of the cells in one pass, far above what is used.
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M5 and the clock on M4 and M5, with a capacity adjustment of 0.25 on every layer.
+The global route is followed by ``repair_design`` and a further setup and hold repair on its parasitics, with incremental global routes around each legalization.
+The global route is written to ``grouted.odb``, and detailed routing starts from it in a session of its own.
+ASAP7 has no antenna rules, so ``check_antennas`` has nothing to find and no diode is added.
+
+Fill and GDS
+~~~~~~~~~~~~
+
+Fill cells of all three Vt flavours close the rows.
+The GDS is merged by KLayout with the flow's ``def2stream.py`` from the standard-cell GDS of the platform.
+The KLayout technology names its LEFs relative to the DEF's folder, so it is generated into the build folder and KLayout runs there.
+A DEF streamed from another folder loses its vias with a warning only.
+The SRAMs have no GDS in the platform and stay empty cells (``GDS_ALLOW_EMPTY``).
+
+Views of the routed engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``views.tcl`` writes the LEF and the SS, TT and FF Liberty views from the final database, one corner a session, with extracted parasitics and the propagated clock.
+The SDC is copied without its driving cells, and uncertainty and derates are taken out, as for the placed views.
+These views hold the engine's own insertion delay and replace the placed views once the top reads them.
+
+Results
+~~~~~~~
+
+The figures are those of the routed engine with parasitics extracted by the platform's rules, read back from SPEF, one corner a session.
+The sign-off timing and layout checks read the same slack, clock arrival and port skew.
+Paths through the SRAMs rest on their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - routed engine
+   * - setup WNS, func, SS
+     - at least 0
+     - +18.7 ps, TNS 0
+   * - hold WNS, func and shift, SS / FF
+     - at least 0
+     - +14.1 ps / +3.9 ps, TNS 0
+   * - mean insertion delay from the tap, SS / TT / FF
+     - about 200 ps, 595 ps with the top's 170 ps
+     - 228 / 169 / 136 ps
+   * - skew between registers, SS / FF
+     - small
+     - 46.7 / 40.9 ps
+   * - port registers from the mean arrival, every corner
+     - 30 ps
+     - at most 11.9 ps
+   * - clock slew at register pins, TT
+     - 60 ps
+     - 27.8 ps
+   * - clock slew at any pin of the tree, TT
+     - 60 ps
+     - 67.6 ps at ``clock_split_buffer_0/A``
+   * - data slew, SS
+     - 320 ps (Liberty)
+     - 8 pins over, worst 370 ps
+   * - global-route overflow
+     - 0
+     - 0
+   * - detailed-route violations
+     - 0
+     - 0 after 7 iterations (12,102 after the first)
+   * - SLVT share
+     - at most 32%
+     - 21.6% (8,815 of 40,808)
+   * - hold-buffer area
+     - under 10% of standard-cell area
+     - 5.5% (4,253 buffers)
+   * - standard-cell utilization with macros
+     - 
+     - 57.0%
+
+Two figures miss:
+
+- The copy made by the split of the first clock-gate net sits at the centre of its sinks, so its own input wire is long and its pin sees 67.6 ps at TT.
+  Placing the copy near the driver, or the split at a deeper net, is the next change to the clock stage.
+- The long template write-data nets from ``engine_cfg`` to the banks (``template_data[42]`` spans 126 um with 17 pins) reach 370 ps at SS.
+  The placement estimate put them at 287 ps, under the limit, so no repair saw them.
+  Repair at global route with a slew margin of about 30% is the next change to the routing stage.
+
+The scan-enable paths miss setup by 31 ps at SS in the flow's own view, where scan enable is free at 1 GHz.
+In the sign-off modes scan enable is a constant, and the shift clock runs at 10 ns.
+
+Not run here: DRC and LVS decks, equivalence of the routed netlist, and flat timing with the top.
+
 Top-level floorplan and flow
 ----------------------------
 

@@ -98,9 +98,16 @@ engine-cts: $(ENGINE_BUILD)/cts.odb $(call ENGINE_CORNER_REPORTS,cts)
 ENGINE_ROUTE_STAMP := $(call content_stamp,$(ENGINE_BUILD)/stamps/route, \
   $(ENGINE_FLOW)/route.tcl $(ENGINE_SDC) $(ENGINE_BACKEND_TCL))
 
-$(ENGINE_BUILD)/routed.odb: $(ENGINE_BUILD)/cts.odb $(ENGINE_ROUTE_STAMP)
+ENGINE_DETAIL_ROUTE_STAMP := $(call content_stamp,$(ENGINE_BUILD)/stamps/detail_route, \
+  $(ENGINE_FLOW)/detail_route.tcl flow/scripts/asap7.tcl)
+
+$(ENGINE_BUILD)/grouted.odb: $(ENGINE_BUILD)/cts.odb $(ENGINE_ROUTE_STAMP)
 	rm -f $@
 	$(call openroad_stage,$(ENGINE_BACKEND_THREADS),$(ENGINE_FLOW)/route.tcl,$(ENGINE_BUILD)/logs/route.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/routed.odb: $(ENGINE_BUILD)/grouted.odb $(ENGINE_DETAIL_ROUTE_STAMP)
+	rm -f $@
+	$(call openroad_stage,$(ENGINE_BACKEND_THREADS),$(ENGINE_FLOW)/detail_route.tcl,$(ENGINE_BUILD)/logs/detail_route.log,$(ENGINE_ENV))
 
 $(call ENGINE_CORNER_REPORTS,routed): $(ENGINE_BUILD)/routed.odb
 
@@ -130,6 +137,17 @@ $(ENGINE_BUILD)/final.gds $(ENGINE_BUILD)/final.def: $(ENGINE_BUILD)/final.odb
 
 $(call ENGINE_CORNER_REPORTS,final): $(ENGINE_BUILD)/final.odb
 
-engine-final: $(ENGINE_BUILD)/final.odb $(call ENGINE_CORNER_REPORTS,final)
+# VIEWS OF THE ROUTED ENGINE
+# One session a corner, as for the placed views, with the slow one last to write the LEF.
+ENGINE_VIEWS_STAMP := $(call content_stamp,$(ENGINE_BUILD)/stamps/views, \
+  $(ENGINE_FLOW)/views.tcl constraints/cone_engine.func.sdc $(ENGINE_SHARED_TCL))
+
+$(ENGINE_BUILD)/views/cone_engine.lef: $(ENGINE_BUILD)/final.odb $(ENGINE_VIEWS_STAMP)
+	rm -rf $(ENGINE_BUILD)/views
+	$(call openroad_stage,$(ENGINE_BACKEND_THREADS),$(ENGINE_FLOW)/views.tcl,$(ENGINE_BUILD)/logs/views_ff.log,$(ENGINE_ENV) ENGINE_CORNER=FF)
+	$(call openroad_stage,$(ENGINE_BACKEND_THREADS),$(ENGINE_FLOW)/views.tcl,$(ENGINE_BUILD)/logs/views_tt.log,$(ENGINE_ENV) ENGINE_CORNER=TT)
+	$(call openroad_stage,$(ENGINE_BACKEND_THREADS),$(ENGINE_FLOW)/views.tcl,$(ENGINE_BUILD)/logs/views_ss.log,$(ENGINE_ENV) ENGINE_CORNER=SS)
+
+engine-final: $(ENGINE_BUILD)/final.odb $(call ENGINE_CORNER_REPORTS,final) $(ENGINE_BUILD)/views/cone_engine.lef
 
 .PHONY: engine-cts engine-route engine-final

@@ -78,5 +78,15 @@ Hold is not judged before the clock tree.
      -
      - 147 of 147 chain copies at their stitched lengths, control outputs known after reset
      - ``doc/checks.rst``
+   * - r07
+     - cone_engine
+     - GDS, sign-off timing and layout
+     - +18.7
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 40,808 cells, 5,616 um2, 57.0%
+     - ``r07_engine_routed.rst``
 
 Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``.

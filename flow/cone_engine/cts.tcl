@@ -107,6 +107,69 @@ foreach entry $targets {
   puts [format "sram clock: %s from %s at %.1f ps, %.1f ps wanted" $name [$net getName] \
     [expr {$arrival * 1e12}] [expr {$target * 1e12}]]
 }
+# LONG CLOCK NETS
+# Two nets of the tree, the first level of the clock gates' tree and the net that feeds the
+# SRAM buffers, span over 100 um and gave up to 68 ps of slew at TT. Each clock net whose slew
+# at SS passes 60 ps at any sink is split in two along its longer side, and the half away from
+# its driver gets a copy of the driver beside it, fed from the same net. The sinks keep their
+# depth in the tree, so the split moves their arrival by only a few ps.
+proc split_clock_net {block net index} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set low [lrange $loads 0 [expr {$half - 1}]]
+  set high [lrange $loads $half end]
+  lassign [$driver getLocation] driver_x driver_y
+  set driver_position [lindex [list $driver_x $driver_y] $axis]
+  set far $high
+  if {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position)} {
+    set far $low
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $far { lindex $load 0 }]] / double([llength $far]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]))}]
+  set copy [odb::dbInst_create $block [$driver getMaster] clock_split_buffer_$index]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block clock_split_net_$index]
+  $branch setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $branch
+  foreach load $far {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  puts "long clock net: [$net getName], [llength $far] of [llength $loads] sinks moved to a copy of [$driver getName]"
+}
+
+set split 0
+set long_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} { continue }
+  if {[get_property $pin slew_max] > 60.0} {
+    dict set long_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+foreach name [dict keys $long_nets] {
+  set net [$block findNet $name]
+  set driver [lindex [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction==output"]] 0]
+  if {[string match BUF* [get_property $driver ref_name]] && [llength [$net getITerms]] > 2} {
+    split_clock_net $block $net $split
+    incr split
+  }
+}
 global_connect
 
 # TIMING REPAIR

@@ -2,6 +2,7 @@ source flow/scripts/asap7.tcl
 source flow/scripts/checks.tcl
 set build $::env(ENGINE_BUILD)
 
+read_asap7_libs SS {fakeram_256x64 fakeram7_64x28}
 read_db $build/routed.odb
 
 # FILL

@@ -48,16 +48,4 @@ foreach corner {ss ff} {
 unset_case_analysis [get_ports scan_en]
 check_cells
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M5 \
-  -verbose 1
-if {![design_is_routed]} {
-  error "some nets are not routed"
-}
-
-# ANTENNAS
-# The ASAP7 technology has no antenna rules, so the check has nothing to find and no diode
-# is added. It runs to show that.
-check_antennas -report_file $reports/route_antennas.rpt
-
-write_db $build/routed.odb
+write_db $build/grouted.odb

@@ -10,15 +10,24 @@ set name ${stage}_[string tolower $corner]
 read_asap7_libs $corner {fakeram_256x64 fakeram7_64x28}
 read_db $build/$stage.odb
 set_asap7_rc
-set ::clock_tree_built 1
-read_sdc constraints/cone_engine.func.sdc
 
 # PARASITICS
 if {$stage eq "cts"} {
   estimate_parasitics -placement
 } else {
+  # The timer sees the extracted network only once it is read back from SPEF.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
+}
+
+# The SDC comes after the parasitics, because its port budgets take the register nearest the
+# mean arrival as their reference when they are read.
+set ::clock_tree_built 1
+read_sdc constraints/cone_engine.func.sdc
+if {$stage eq "cts"} {
+  estimate_parasitics -placement
 }
 
 # SLACK

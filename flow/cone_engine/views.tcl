@@ -9,6 +9,8 @@ read_db $build/final.odb
 set_asap7_rc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/cone_engine_[string tolower $corner].spef
+read_spef $views/cone_engine_[string tolower $corner].spef
 
 # TIMING VIEW
 # As for the placed views, the SDC loses its driving cells, which write_timing_model would add

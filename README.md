@@ -9,11 +9,12 @@ The top `btag_top` holds the spine, the event store and the four stations of the
 
 The design is **not signed off**.
 Both levels are synthesized at full size and placed on their designed floorplans, and the RTL passes its testbench and the mutant bars at both levels.
-Clock trees, routing, GDS and the full sign-off run have not been run yet.
+The engine is routed to GDS with sign-off timing met at SS, TT and FF, and fails sign-off on static IR drop and on eight slew pins (run r07).
+The top's clock tree and routing, flat timing and the full sign-off runs have not been run yet.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`, made on the RTL and scripts of commit de582bb.
+Figures come from the runs in `runs/`. Runs r01 to r06 were made on the RTL and scripts of commit de582bb, and r07 on the same RTL with the engine back-end stages of the commit that added its record.
 Placed timing is at SS with ideal clocks, and rests on the typical-only SRAM views and, at the top, on the engine abstract, so it is an estimate.
 
 | target | specification | measured | run |
@@ -29,9 +30,9 @@ Placed timing is at SS with ideal clocks, and rests on the typical-only SRAM vie
 | scan chains | at most 300 flops | engine 230, spine 266 | r02, r03 |
 | coverage | 90% of lines and branches | engine 98.5% and 98.6%, top 99.2% and 99.3% | r05 |
 | setup and hold uncertainty, OCV | 30 ps, 8 ps, 5% | in both levels' SDC, hold not judged yet | r02, r03 |
-| insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | not run (no clock tree) | |
-| hold buffers | under 10% of cell area | not run | |
-| static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | not run | |
+| insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | engine alone 228 ps from its tap, 46.7 ps skew at SS, top not built | r07 |
+| hold buffers | under 10% of cell area | engine 5.5% | r07 |
+| static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.93%, over its share, top not run | r07, open |
 | flat timing with parasitics | met | not run | |
 
 ## What is closed and what is open
@@ -43,7 +44,8 @@ Placed timing is at SS with ideal clocks, and rests on the typical-only SRAM vie
   - both levels placed with setup met at SS, and `signoff run --early` passing at both levels
   - the scan shift through all 147 chain copies of both placed levels, and the four-state reset simulation of the top
 - Open: the cell count and the die (275 x 309 um against about 248 x 270 um) are over the plan, as listed in `signoff/pending`.
-  Clock trees (the H-tree of the specification), hold, routing, GDS, hand-off views, flat timing, IR drop, gate-level simulation and the full sign-off run are not done.
+  The engine misses its IR share and the slew limit on eight pins (r07).
+  The top's H-tree, hold, routing and GDS, the hand-off views, flat timing, the top's IR drop, gate-level simulation, equivalence, DRC, LVS and the full sign-off runs are not done.
   RTL freeze is not declared.
 
 ## Building and testing
@@ -58,6 +60,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 |---|---|
 | `make engine-place` | `cone_engine` synthesis, floorplan, grid, scan and placement into `build/cone_engine/` |
 | `make engine-abstract` | the engine's LEF and SS, TT and FF Liberty views for the top |
+| `make engine-cts engine-route engine-final` | the engine's clock tree, routing, fill, GDS and routed views |
 | `make top-place` | `btag_top` synthesis, floorplan, grid, scan and placement into `build/btag_top/` |
 | `make function-cone_engine`, `make function-btag_top` | sign-off lock, design, bench, coverage and mutants of one level |
 
