@@ -420,6 +420,7 @@ foreach entry $sram_targets {
 read_sdc constraints/btag_top.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_dont_touch [get_cells {htree_* clock_*_point}]
+hold_bus_port_nets
 estimate_parasitics -placement
 puts [format "clock tree: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
 repair_timing -setup -setup_margin 10 -skip_last_gasp

@@ -7,9 +7,6 @@ read_db $build/cts.odb
 set_asap7_rc
 set_asap7_dont_use
 set_mesh_rc
-set ::clock_tree_built 1
-read_sdc_strict constraints/btag_top.func.sdc
-unset_case_analysis [get_ports scan_en]
 
 # LAYERS
 # Signals route M2 to M7. Clock nets that reach no register (the H-tree and the upper levels of
@@ -20,6 +17,16 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # GLOBAL ROUTE
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# CONSTRAINTS
+# The SDC is read once the wires are estimated, because its port budgets count from the register
+# nearest the mean clock arrival, and sign-off picks that register with the wires in place. The
+# wires are estimated again after it, so that the output loads it sets are timed.
+set ::clock_tree_built 1
+read_sdc_strict constraints/btag_top.func.sdc
+unset_case_analysis [get_ports scan_en]
+hold_bus_port_nets
 estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
 
