@@ -234,7 +234,9 @@ foreach corner {ss tt ff} {
 # Long nets with many loads: in run r12 the scan-enable branches of u_port_sw and the broadcast
 # pipe read up to 381 ps at SS against 320 ps, which repair_design left. Each buffered net with
 # 16 loads or more and a load over 290 ps at SS is split in two, the far half taking a copy of its
-# buffer, as in the engine's ECO.
+# buffer, as in the engine's ECO. The loop repeats the engine's; it moves into
+# flow/scripts/eco.tcl when the engine's stages next run, since that file's content is in the
+# engine's stamps and an edit now would rebuild the signed-off engine.
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] < 17} { continue }
