@@ -224,8 +224,10 @@ dict for {name net} $slow_leaves {
 # SLEW, SETUP AND HOLD
 # Repair runs on the extracted wires. The first routed top had 37 pins over the slew limit at SS
 # (wire15136/A at 468 ps) that the repair at global route had estimated under it, and setup and
-# hold misses of 15 and 10 ps on port paths. Hold gets 10 ps of margin, because flat timing with
-# the engines' own parasitics read the top's hold up to 8 ps worse at SS than the top alone.
+# hold misses of 15 and 10 ps on port paths. Hold gets 20 ps of margin: flat timing with the
+# engines' own parasitics read the top's hold up to 8 ps worse at SS than the top alone, and a
+# trial of this ECO on the routed top of run r12 read +10.0 ps at FF here and +1.0 ps in a
+# session of one corner on its own extraction, as sign-off times it.
 foreach corner {ss tt ff} {
   puts [format "eco %s: setup %.1f ps, hold %.1f ps before" $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
@@ -253,7 +255,12 @@ foreach net [$block getNets] {
   incr split
 }
 puts "eco: $split nets split for slew"
+# Repeaters are BUFx4 or larger: a repeater lands at the nearest free row, which beside an engine
+# can be far from where repair meant it, and in the same trial a BUFx2 put at the spine edge drove
+# 169 um to scan_out[44]'s port buffer in the strip under the south-east engine (372 ps).
+set_dont_use {BUFx2_* BUFx3_*}
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use {BUFx2_* BUFx3_*}
 
 # The cluster-bus outputs cross an engine from their port buffers, which repair leaves as they
 # are: in run r12 ten of them read up to 332 ps at SS on their outputs. Each whose output reads
@@ -282,7 +289,7 @@ foreach bterm [$block getBTerms] {
 puts "eco: $sized cluster-bus port buffers sized"
 
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 foreach corner {ss tt ff} {
   puts [format "eco %s: setup %.1f ps, hold %.1f ps after" $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
