@@ -66,6 +66,10 @@ $(ENGINE_ABSTRACT)/cone_engine.lef: $(ENGINE_BUILD)/placed.odb $(ENGINE_ABSTRACT
 	$(call openroad_stage,$(ENGINE_THREADS),$(ENGINE_FLOW)/abstract.tcl,$(ENGINE_BUILD)/logs/abstract_tt.log,$(ENGINE_ENV) ENGINE_CORNER=TT)
 	$(call openroad_stage,$(ENGINE_THREADS),$(ENGINE_FLOW)/abstract.tcl,$(ENGINE_BUILD)/logs/abstract_ss.log,$(ENGINE_ENV) ENGINE_CORNER=SS)
 
+# The Liberty views come with the LEF. Without this rule a clean build that needs a Liberty view
+# first stops on it with "No rule to make target".
+$(foreach corner,ss tt ff,$(ENGINE_ABSTRACT)/cone_engine_$(corner).lib): $(ENGINE_ABSTRACT)/cone_engine.lef ;
+
 engine-abstract: $(ENGINE_ABSTRACT)/cone_engine.lef
 
 # CLOCK TREE AND REPAIR
