@@ -1334,6 +1334,21 @@ Routing and GDS
 - The floorplan builds the grid before the pins. Every cluster-bus pin keeps 0.3 um clear of the M8 straps, whose via stacks to the engines' M5 straps close every M6 track beneath them.
 - Every pin is as wide as a wire of its layer and 0.192 um long along it. Square pins of 0.064 um left about 3,500 rect-only violations where narrower wires joined them (run r09).
 - The GDS merges the engine's GDS as the cell that its LEF names, and ``views.tcl`` writes the top's netlist, SPEF, Liberty and LEF, one corner a session.
+- The cluster-bus port nets, from each pin across its engine to the port buffer at the spine edge, are kept out of repair (``hold_bus_port_nets``, from the tree stage on). A cell on such a net has no row over the engine and lands in the strips above and below it: in run r12 hold repair put 424 buffers there, each bit ran to the strip and back, and the slew repair strung repeaters along the detours. Hold buffers for the bus inputs now sit between the port buffer and the station.
+- Every stage that repairs reads the SDC with the wires in place (estimated at global route, extracted in the ECO), since the port budgets count from the register nearest the mean clock arrival and sign-off picks that register on its extracted layout. Read before the wires, the ECO of run r12 counted from a register 20 ps later at FF than sign-off's, and bus inputs that it had repaired to +9.7 ps of hold read -10.3 ps.
+
+ECO on the routed top
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/btag_top/eco.tcl`` (``make top-eco``) works on the extracted routed top with the SS, TT and FF corners loaded:
+
+- the tap balance (see Clock tree);
+- a buffer ahead of the clock pin of every port register more than 35 ps ahead of the mean arrival at some corner, of the size that brings it nearest the mean at all three (sign-off allows 50 ps);
+- for every register clock leaf with a pin over 55 ps of slew at TT (sign-off allows 60 ps), its driver moved to the centre of its sinks where it stands more than 20 um from it, or else sized up;
+- each buffered net of 16 loads or more with a load over 290 ps at SS split in two, as in the engine's ECO;
+- slew repair with repeaters of ``BUFx4`` and larger, since a repeater beside an engine lands at the nearest free row, and the cluster-bus output buffers sized until their outputs read 280 ps or less at SS;
+- setup repair with 5 ps of margin and hold repair with 20 ps, because flat timing reads the top's hold up to 8 ps worse than the top alone, and one corner a session reads it up to 9 ps worse than the three corners of the ECO's session;
+- every signal wire removed and the block routed again from its guides, as in the engine's ECO.
 
 Clock tree
 ----------
