@@ -1347,7 +1347,7 @@ ECO on the routed top
 - for every register clock leaf with a pin over 55 ps of slew at TT (sign-off allows 60 ps), its driver moved to the centre of its sinks where it stands more than 20 um from it, or else sized up;
 - each buffered net of 16 loads or more with a load over 290 ps at SS split in two, as in the engine's ECO;
 - slew repair with repeaters of ``BUFx4`` and larger, since a repeater beside an engine lands at the nearest free row, and the cluster-bus output buffers sized until their outputs read 280 ps or less at SS;
-- setup repair with 5 ps of margin and hold repair with 20 ps, because flat timing reads the top's hold up to 8 ps worse than the top alone, and one corner a session reads it up to 9 ps worse than the three corners of the ECO's session;
+- setup repair with 5 ps of margin and hold repair with 15 ps (at most 10% new buffers), because flat timing reads the top's hold up to 8 ps worse than the top alone, and one corner a session reads it up to 9 ps worse than the three corners of the ECO's session;
 - every signal wire removed and the block routed again from its guides, as in the engine's ECO.
 
 Clock tree

@@ -224,10 +224,12 @@ dict for {name net} $slow_leaves {
 # SLEW, SETUP AND HOLD
 # Repair runs on the extracted wires. The first routed top had 37 pins over the slew limit at SS
 # (wire15136/A at 468 ps) that the repair at global route had estimated under it, and setup and
-# hold misses of 15 and 10 ps on port paths. Hold gets 20 ps of margin: flat timing with the
+# hold misses of 15 and 10 ps on port paths. Hold gets 15 ps of margin: flat timing with the
 # engines' own parasitics read the top's hold up to 8 ps worse at SS than the top alone, and a
 # trial of this ECO on the routed top of run r12 read +10.0 ps at FF here and +1.0 ps in a
-# session of one corner on its own extraction, as sign-off times it.
+# session of one corner on its own extraction, as sign-off times it. With 20 ps the repair
+# found 7,568 endpoints short and stopped at its buffer limit of 5% (1,762 buffers, RSZ-0060),
+# so the limit is 10%, and a repair that still reaches it keeps its buffers and says so.
 foreach corner {ss tt ff} {
   puts [format "eco %s: setup %.1f ps, hold %.1f ps before" $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
@@ -289,7 +291,9 @@ foreach bterm [$block getBTerms] {
 puts "eco: $sized cluster-bus port buffers sized"
 
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 20 -max_buffer_percent 5
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 foreach corner {ss tt ff} {
   puts [format "eco %s: setup %.1f ps, hold %.1f ps after" $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
