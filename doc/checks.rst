@@ -274,67 +274,67 @@ The inputs can be replaced from the environment: ``TOP_NETLIST``, ``ENGINE_NETLI
 Results
 ~~~~~~~
 
-On the routed levels of run r12 the layout targets pass, and flat timing misses hold and, at SS, skew, each listed in ``signoff/pending``.
-Run r10 is given for comparison.
+On the routed levels of run r13 (both rebuilt from the frozen RTL) the layout targets pass, and flat timing meets every figure but hold at FF, one scan hop inside the top (listed in ``signoff/pending``).
+Run r12 is given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - SS (r12)
-     - FF (r12)
+     - SS (r13)
+     - FF (r13)
      - result
-     - SS and FF (r10)
+     - SS and FF (r12)
    * - setup WNS, func
+     - +9.1 ps
+     -
+     - pass
      - +4.0 ps
-     -
-     - pass
-     - -2.4 ps
    * - hold WNS
-     - -12.6 ps
-     - -5.0 ps
+     - +1.5 ps
+     - -6.4 ps
      - open
-     - -8.4 ps, -10.5 ps
+     - -12.6 ps, -5.0 ps
    * - insertion, maximum
-     - 490.1 ps
-     - 316.5 ps
+     - 474.6 ps
+     - 302.8 ps
      - pass
-     - 580.7 ps, 366.1 ps
+     - 490.1 ps, 316.5 ps
    * - skew
-     - 103.0 ps
-     - 89.9 ps
-     - open
-     - 138.1 ps, 97.1 ps
+     - 92.6 ps
+     - 77.1 ps
+     - pass
+     - 103.0 ps, 89.9 ps
    * - tap spread
-     - 4.2 ps
-     - 13.5 ps
+     - 0.6 ps
+     - 4.1 ps
      - pass
-     - 37.8 ps, 27.9 ps
+     - 4.2 ps, 13.5 ps
    * - hold across the engine edges, worst
-     - +15.9 ps
-     - +14.8 ps
+     - +30.7 ps
+     - +19.3 ps
      - pass
-     - +24.3 ps, +18.7 ps
+     - +15.9 ps, +14.8 ps
    * - hold-buffer share, flat
+     - 6.28%
+     -
+     - pass
      - 5.64%
-     -
-     - pass
-     - 6.18%
    * - SLVT share, flat
-     - 18.13%
+     - 20.56%
      -
      - pass
-     - 19.91%
+     - 18.13%
    * - plain channels
      - 10.800 um
      -
      - pass
      - 10.800 um
    * - engine starting utilization
-     - 53.72%
+     - 53.79%
      -
      - pass
-     - 53.78%
+     - 53.72%
 
 Every net of the top and of the four engine copies carried parasitics, and all 28,979 ``clk`` flops had a clock arrival in both modes.
 The scripts were first brought up on the placed top with parasitics estimated from placement, where every figure was far off because that top had no clock tree.

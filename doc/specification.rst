@@ -1443,9 +1443,9 @@ Budget
      -
 
 The estimates rest on the placed floorplan only.
-Flat timing of the routed design (run r12) gives 230 to 235 ps from the pin to the engine taps at SS after the ECO's tap balance, 490.1 ps of insertion to the latest flop, 103.0 ps of skew and 4.2 ps of tap spread, with hold across every engine edge met (+15.9 ps at SS, +14.8 ps at FF).
+Flat timing of the routed design (run r13) gives 224 ps from the pin to the engine taps at SS after the ECO's tap balance, 474.6 ps of insertion to the latest flop, 92.6 ps of skew and 0.6 ps of tap spread, with hold across every engine edge met (+30.7 ps at SS, +19.3 ps at FF).
 Before the balance the routed taps were 24.8 ps apart, the west ones late, as in run r10 (37.8 ps).
-The skew runs from the port register ``u_track_ingress/in_last_q`` (387.1 ps) to ``u_port_nw/cfg_valid`` (490.1 ps), 3 ps over its target.
+In run r12 the skew ran from the port register ``u_track_ingress/in_last_q`` (387.1 ps) to ``u_port_nw/cfg_valid`` (490.1 ps), 3 ps over its target; the ECO now delays that register's clock (run r13: 381.9 to 474.6 ps).
 
 Power and IR drop
 -----------------

@@ -138,5 +138,15 @@ Hold is not judged before the clock tree.
      - 0
      - engine 40,440 cells, SIGNOFF PASS; top IR 1.40%
      - ``r12_rebuild_signoff.rst``
+   * - r13
+     - both
+     - frozen RTL rebuilt by make signoff from a clean checkout, sign-off runs, flat timing, layout targets
+     - +9.1 (flat); top +26.7
+     - 0 (flat)
+     - -6.4 (flat and top, FF, one scan hop)
+     - 0
+     - 0
+     - engine 40,648 cells, SIGNOFF PASS; top SIGNOFF OPEN (27 pass, slack and electrical open), IR 1.49%
+     - ``r13_frozen_rebuild.rst``
 
 Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` and ``btag_top_routed.png``.

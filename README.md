@@ -8,61 +8,58 @@ The top `btag_top` holds the spine, the event store and the four stations of the
 ![btag_top routed](runs/btag_top_routed.png)
 
 The design is **not signed off**.
-Both levels are routed to GDS, the engine's GDS merged into the top's (run r12).
-The engine's sign-off run on the RTL before the freeze passes: **SIGNOFF PASS cone_engine, 27 checks**.
-The top's sign-off run (SIGNOFF FAIL, 24 checks pass) passes lock, design, bench, coverage, mutants, equivalence, crossings, placement, grid, routing, power, static IR drop (1.40% and 1.51% against 2.0%), DRC, LVS and the SDC checks.
-It leaves open slack (hold up to -10.3 ps at FF on 14 cluster-bus inputs, setup -0.3 ps on one), slew (52 pins at SS) and clocks (one port register 62 ps early, leaf clock slew on 19 pins), and fails gate-level simulation of its final netlist and the levels check, both of which wait for the rebuild from the frozen RTL below.
-The table below gives the figures, and `signoff/pending` lists each item.
+Both levels were rebuilt from the frozen RTL to GDS by `make signoff` in a clean checkout, the engine's GDS merged into the top's (run r13).
+The engine's sign-off passes: **SIGNOFF PASS cone_engine, 27 checks**.
+The top's sign-off run ends **SIGNOFF OPEN btag_top, 27 checks pass, none fails**: among them drc, lvs, equivalence, gate-level simulation of the final netlist, crossings, mutants, coverage, clocks (port registers within 25.0 ps of the mean, register clock slew at most 43.9 ps at TT), static IR drop (1.38% VDD, 1.49% VSS against 2.0%) and levels.
+Two checks are open: slack (hold -6.4 ps at FF and -1.0 ps at TT on one scan hop; setup +26.7 ps at SS) and electrical (18 cluster-bus input pins over the slew limit at SS, the worst 625.6 ps).
+The table below gives the figures, and `signoff/pending` lists each open item.
 
 **RTL freeze is declared at commit fc25c87.**
 Its last RTL changes make the assertions of both levels wait for eight reset edges, because gate-level runs from random starts stopped on them (run r12).
-The routed layouts of run r12 were built from the RTL of commit 9365a2b, which differs from the frozen RTL only in the engine's assertion enables. Those change the engine's synthesized netlist (35,669 cells against 35,583), so both levels must be rebuilt from the frozen RTL, and that rebuild has not been run.
+Run r13 built both levels from it; no RTL has changed since.
 
 ## Targets and results
 
 Figures come from the runs in `runs/`.
 Runs r01 to r06 were made on the RTL and scripts of commit de582bb, r07 on commit 39ad59d, and r08 to r10 on the RTL of commit 4811595 with the scripts of commit 78cd8d5 and the one-off database edits that run r09 describes.
-Run r11 is an estimate on the placed top of r09 with the grid of commit 37d5c6d.
-Run r12 rebuilt the engine from the RTL of commit 2afd854 and the scripts of commit 37d5c6d, and the top from the RTL and scripts of commit 9365a2b. Later commits change the engine's assertion enables (fc25c87), the bump file (regenerated for the rebuilt floorplan, 56b1043), the top's synthesis and floorplan stamps (a755297) and documents.
+Run r11 is an estimate on the placed top of r09 with the grid of commit 37d5c6d, and run r12 built the layouts of the RTL before the freeze.
+Run r13 built both levels from the frozen RTL: the engine from commit 644ea31, the top from commit 638a6db, whose top ECO script is that of the present commit; the top's sign-off ran at commit 205437b, and later commits change only documents and `signoff/pending`.
 Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | engine setup +20.9 ps; top -0.3 ps on one cluster-bus input; flat +4.0 ps | r12 |
-| throughput | one 256-track, 16-jet event per 300 cycles | 257 cycles (bench `workload`) | r04, r12 |
+| clock | 1.0 GHz at SS | engine setup +9.1 ps; top +26.7 ps; flat +9.1 ps | r13 |
+| throughput | one 256-track, 16-jet event per 300 cycles | 257 cycles (bench `workload`) | r04, r13 |
 | read to engine port | at most 4 cycles, equal | 4, equal (RTL assertion) | bench |
 | last match to score | at most 16 cycles without conflicts | 12 by the stage count, at most 16 asserted in the RTL | bench |
-| cells | about 115,000 | 193,428 placed (engines 40,440 each, spine 31,668), 152,984 logic cells | r12, open |
-| SLVT share | at most 32% of cells | 18.1% flat | r12 |
-| engine starting utilization | 54% | 53.7% | r12 |
-| plain channels between engines | at most 12 um | 10.8 um | r12 |
+| cells | about 115,000 | 196,483 placed (engines 40,648 each, spine 33,891), 153,332 logic cells | r13, open |
+| SLVT share | at most 32% of cells | 20.6% flat | r13 |
+| engine starting utilization | 54% | 53.8% | r13 |
+| plain channels between engines | at most 12 um | 10.8 um | r13 |
 | scan chains | at most 300 flops | engine 230, spine 266 | r02, r03 |
-| coverage | 90% of lines and branches | engine 98.5% and 98.6%, top 99.2% and 99.3% | r12 |
-| insertion delay | at most 595 ps | 490.1 ps at SS, 316.5 ps at FF (flat, with 5% derate) | r12 |
-| skew across the hierarchy | at most 100 ps | 103.0 ps at SS, 89.9 ps at FF (flat) | r12, open |
-| spread of the four engine taps | within 20 ps | 4.2 ps at SS, 13.5 ps at FF (flat) | r12 |
-| hold buffers | under 10% of cell area | 5.6% flat | r12 |
-| static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.47%; top 1.40% VDD, 1.51% VSS | r12 |
-| flat timing with parasitics | met | setup +4.0 ps at SS; hold -12.6 ps at SS and -5.0 ps at FF; hold across the engine edges +14.8 ps | r12, open |
+| coverage | 90% of lines and branches | engine 98.5% and 98.6%, top 99.2% and 99.3% | r13 |
+| insertion delay | at most 595 ps | 474.6 ps at SS, 302.8 ps at FF (flat, with 5% derate) | r13 |
+| skew across the hierarchy | at most 100 ps | 92.6 ps at SS, 77.1 ps at FF (flat) | r13 |
+| spread of the four engine taps | within 20 ps | 0.6 ps at SS, 4.1 ps at FF (flat) | r13 |
+| hold buffers | under 10% of cell area | 6.3% flat | r13 |
+| static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.47%; top 1.38% VDD, 1.49% VSS | r13 |
+| flat timing with parasitics | met | setup +9.1 ps at SS; hold +1.5 ps at SS and -6.4 ps at FF (one scan hop in the top); hold across the engine edges +19.3 ps | r13, open |
 
 ## What is closed and what is open
 
 - Closed:
   - the specification, the interface note and the design review table
-  - the RTL of both levels, frozen at commit fc25c87, the reference model and the testbench (ten runs)
+  - the RTL of both levels, frozen at commit fc25c87, the reference model and the testbench
   - mutants and coverage of both levels, in CI
-  - the engine to GDS with its grid, clock tree, routing and ECO stages, signed off (r12)
-  - the top's scripted H-tree, routing, ECO with tap balance and GDS with the engines merged, and its IR drop, LVS and DRC-free routing (r12)
+  - the engine to GDS with its grid, clock tree, routing and ECO stages, signed off from the frozen RTL (r13)
+  - the top's scripted H-tree, routing, ECO and GDS with the engines merged, and its DRC, LVS, equivalence, gate-level simulation, clocks and IR drop (r13)
   - the scan shift through all 147 chain copies of both placed levels, and the four-state reset simulation of the top
   - hand-off views of both levels (`make handoff`), the bump pattern of the IR run, flat timing and the layout targets (`make flat-timing targets`)
+  - `make signoff` from a clean checkout: every step has run to its end on the commits that run r13 names, with one stage fixed and run again and the top's sign-off run again by hand after a pending row was dropped
 - Open, each listed in `signoff/pending` with its figure:
   - the cell count and the die against the statement's estimates
-  - the top's slack and slew on the cluster-bus inputs, which cross an engine on M6 with no room for a repeater, and repeaters that the ECO placed above the north-west engine
-  - the top's clock port skew (one register) and leaf clock slew (19 pins at TT)
-  - the top's gate-level simulation of the r12 netlist and the levels check, which the frozen RTL passes and needs both levels rebuilt for
-  - flat hold and, at SS, flat skew
-- `make signoff` from a clean checkout: run on commit 2afd854, where it stopped at the top's placement on a missing reports folder (fixed in 9365a2b), and on commit be9cad4, where it signed off the engine (PASS) and built the top through hand-off, and its next step built the top again because two stamps hashed the engine's views (fixed in a755297). It has not run to its end (run r12).
-
+  - the top's hold on one scan hop (-6.4 ps at FF), launched through a clock leaf driver that the ECO moved after the extraction its repair timed, and with it flat hold at FF
+  - the top's slew on 18 cluster-bus inputs at SS, at the end of port nets that cross an engine and that repair leaves alone
 ## Building and testing
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD, OpenSTA, Yosys, Verilator, Icarus Verilog and KLayout, and the **`signoff`** command, which is the project's sign-off.
@@ -77,7 +74,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 | `make engine-abstract` | the placed engine's LEF and SS, TT and FF Liberty views, which the top reads up to placement |
 | `make engine-final` | the engine's clock tree, routing, ECO, fill, GDS and routed views |
 | `make top-place` | `btag_top` synthesis, floorplan, grid, scan and placement into `build/btag_top/` |
-| `make top-eco` | the top's ECO on the extracted routed database: tap balance, slew, setup and hold repair, and routing again |
+| `make top-eco` | the top's ECO on the extracted routed database: tap balance, early port registers and slow clock leaves, slew, setup and hold repair, and routing again |
 | `make top-final` | the top's H-tree and register trees, routing, ECO, fill, GDS with the engine merged, and its views |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of both levels into `build/handoff/` |
 | `make signoff` | both levels to GDS, the sign-off run of the engine (beside the top's layout) and then of the top, flat timing and the layout targets |
