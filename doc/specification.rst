@@ -419,6 +419,41 @@ Two lanes would come nearest the plan in count, but only by about 1,500 cells, b
 They would also break the 16-cycle latency for full cones without bank conflicts, since a lane then takes two tracks of each beat and a dense jet queues behind itself.
 We therefore keep ``LANES`` = 4 and carry the larger count into the outline.
 
+Cell count against the statement's estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The statement gives about 115,000 cells for the whole block, planned as four engines of 25,000 and a spine of 15,000.
+That figure is an estimate, and the design is over it for the reason above: four lanes are what meets the throughput and the 16-cycle latency, and two lanes would save about 1,500 cells an engine and miss both (run r01).
+The planned size is therefore corrected to the measured one, not the design to the plan.
+The locked ceilings on cells (50,000 for the engine and 30,000 for the spine, twice each estimate) are met.
+The figures below are sign-off's own (``synth_cells``, ``logic_cells`` and ``placed_cells``) from run r13; logic cells are the synthesized cells without buffers and ties, and placed cells are the standard cells that sign-off counts in the routed layout, with the clock tree, repair and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - logic
+     - placed
+   * - ``cone_engine`` (one copy)
+     - 25,000
+     - 35,669
+     - 33,401
+     - 40,648
+   * - spine (``btag_top`` without the engines)
+     - 15,000
+     - 20,901
+     - 19,728
+     - 33,891
+   * - whole block (four engines and the spine)
+     - 115,000
+     - 163,577
+     - 153,332
+     - 196,483
+
+The spine is further over its estimate than the engine, because the 1,026 cluster-bus port nets each have a port buffer, and hold repair of the scan hops between groups of different clock arrival adds several thousand buffers (run r09).
+
 Spine micro-architecture
 ------------------------
 
@@ -1337,18 +1372,30 @@ Routing and GDS
 - The cluster-bus port nets, from each pin across its engine to the port buffer at the spine edge, are kept out of repair (``hold_bus_port_nets``, from the tree stage on). A cell on such a net has no row over the engine and lands in the strips above and below it: in run r12 hold repair put 424 buffers there, each bit ran to the strip and back, and the slew repair strung repeaters along the detours. Hold buffers for the bus inputs now sit between the port buffer and the station.
 - Every stage that repairs reads the SDC with the wires in place (estimated at global route, extracted in the ECO), since the port budgets count from the register nearest the mean clock arrival and sign-off picks that register on its extracted layout. Read before the wires, the ECO of run r12 counted from a register 20 ps later at FF than sign-off's, and bus inputs that it had repaired to +9.7 ps of hold read -10.3 ps.
 
+- The cluster-bus port nets get straight guides (``bus_guides`` in ``flow/btag_top/setup.tcl``) after global routing and again before the ECO's routing: one M6 run on the rows of the pin and the port buffer, and a drop on every layer at the buffer. The global router sees only about a third of the M6 tracks over an engine as free (six of nine tracks of a gcell read as used before any net), and it sent most of these nets round even when routing them alone: in run r13, 413 of the 512 input nets were longer than 120 um against 109 um straight, the worst 329.7 um with 73.8 um on M2 in the channel between the engine rows, and 18 inputs read over 320 ps of slew at SS.
+
+Clock balance at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/btag_top/balance.tcl``, run in the global-route stage with the SS, TT and FF corners loaded on the router's estimate, makes every edit that moves a cell or changes the clock, so that the detailed routing and the ECO's extraction see them:
+
+- the tap balance (see Clock tree);
+- a buffer ahead of the clock pin of every port register more than 35 ps ahead of the mean arrival at some corner, of the size that brings it nearest the mean at all three (sign-off allows 50 ps);
+- for every register clock leaf with a pin over 50 ps of slew at TT (sign-off allows 60 ps), its driver moved to the centre of its sinks where it stands more than 20 um from it, or else sized up;
+- after the slew repair, each buffered net of 16 loads or more with a load over 270 ps at SS split in two, as in the engine's ECO (``split_slow_nets`` in ``flow/scripts/eco.tcl``), and the cluster-bus output buffers sized until their outputs read 260 ps or less at SS.
+
+The limits sit 5 to 20 ps under those that the ECO of run r13 used on extracted wires, for the step from the estimate to the extraction.
+In run r13 these edits ran in the ECO after its extraction: a leaf driver moved there by 73.2 um launched a scan hop that the hold repair had passed on the old wires, and sign-off read -6.4 ps of hold at FF on it.
+
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/btag_top/eco.tcl`` (``make top-eco``) works on the extracted routed top with the SS, TT and FF corners loaded:
 
-- the tap balance (see Clock tree);
-- a buffer ahead of the clock pin of every port register more than 35 ps ahead of the mean arrival at some corner, of the size that brings it nearest the mean at all three (sign-off allows 50 ps);
-- for every register clock leaf with a pin over 55 ps of slew at TT (sign-off allows 60 ps), its driver moved to the centre of its sinks where it stands more than 20 um from it, or else sized up;
-- each buffered net of 16 loads or more with a load over 290 ps at SS split in two, as in the engine's ECO;
-- slew repair with repeaters of ``BUFx4`` and larger, since a repeater beside an engine lands at the nearest free row, and the cluster-bus output buffers sized until their outputs read 280 ps or less at SS;
-- setup repair with 5 ps of margin and hold repair with 15 ps (at most 10% new buffers), because flat timing reads the top's hold up to 8 ps worse than the top alone, and one corner a session reads it up to 9 ps worse than the three corners of the ECO's session;
-- every signal wire removed and the block routed again from its guides, as in the engine's ECO.
+- slew repair of what the extraction shows beyond the estimate, with repeaters of ``BUFx4`` and larger, since a repeater beside an engine lands at the nearest free row;
+- setup repair with 5 ps of margin and hold repair with 15 ps (at most 10% new buffers), because flat timing reads the top's hold up to 8 ps worse than the top alone;
+- every signal wire removed and the block routed again from its guides, as in the engine's ECO, with the cluster-bus guides set straight again;
+- the routed result extracted once more (``eco_final.spef``) and timed one corner a session by ``flow/btag_top/eco_check.tcl``, which stops the flow when setup or hold at a corner reads more than 4 ps worse than the repair's own figure there (``reports/eco_repair.txt``). On the routed top of run r13 the check read hold -6.4 ps at FF, as sign-off did, and stopped.
 
 Clock tree
 ----------

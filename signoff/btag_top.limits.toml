@@ -72,3 +72,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_event_cycles"
 max = 300
+
+# OUTLINE
+# Four engine outlines, channels of at most 12 um and the spine, 274.3 x 308.6 um.
+[[goal]]
+figure = "die_area_um2"
+max = 84700

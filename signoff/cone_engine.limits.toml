@@ -25,3 +25,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# The outline that the frozen netlist gives at 54% starting utilization, 107.1 x 140.4 um.
+[[goal]]
+figure = "die_area_um2"
+max = 15050

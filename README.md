@@ -32,7 +32,7 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
 | throughput | one 256-track, 16-jet event per 300 cycles | 257 cycles (bench `workload`) | r04, r13 |
 | read to engine port | at most 4 cycles, equal | 4, equal (RTL assertion) | bench |
 | last match to score | at most 16 cycles without conflicts | 12 by the stage count, at most 16 asserted in the RTL | bench |
-| cells | about 115,000 | 196,483 placed (engines 40,648 each, spine 33,891), 153,332 logic cells | r13, open |
+| cells | about 115,000 (an estimate; the locked ceilings are 50,000 an engine and 30,000 for the spine) | 196,483 placed (engines 40,648 each, spine 33,891), 153,332 logic cells; the planned size is corrected to these, see the specification's Cell count section | r13 |
 | SLVT share | at most 32% of cells | 20.6% flat | r13 |
 | engine starting utilization | 54% | 53.8% | r13 |
 | plain channels between engines | at most 12 um | 10.8 um | r13 |
