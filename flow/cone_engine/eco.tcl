@@ -23,24 +23,7 @@ eco_parasitics $build/eco.spef {ss ff}
 # Hold is repaired for what the extraction shows beyond the routing stage.
 eco_begin
 puts [format "eco: setup %.1f ps, hold %.1f ps before" [worst_slack -max] [worst_slack -min]]
-set block [ord::get_db_block]
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 16} { continue }
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  if {$worst <= 290.0} { continue }
-  set driver [lindex [get_cells -of_objects [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]] 0]
-  if {$driver eq "" || ![string match {[BI][UN][FV]*} [get_property $driver ref_name]]} {
-    puts [format "eco: %s reads %.0f ps but has no buffer to copy" [$net getName] $worst]
-    continue
-  }
-  split_net $block $net eco_split_$split
-  incr split
-}
-puts "eco: $split nets split for slew"
+split_slow_nets 16 290.0
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 eco_finish M2-M5 M4-M5 $reports/eco_drc.rpt
 global_connect

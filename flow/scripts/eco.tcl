@@ -62,6 +62,11 @@ proc eco_finish {signal_layers clock_layers drc_report} {
   }
   puts "eco: $touched nets changed, every net routed again"
   global_route -end_incremental
+  # A level may reset some nets' guides here (::eco_before_route names a proc), before the router
+  # reads them.
+  if {[info exists ::eco_before_route]} {
+    puts "eco: [$::eco_before_route] nets given guides by $::eco_before_route"
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route -output_drc $drc_report -verbose 1
   if {![design_is_routed]} {
@@ -126,4 +131,44 @@ proc split_net {block net name} {
     $iterm connect $branch
   }
   puts "split: [$net getName], [llength $far] of [llength $loads] loads moved to a copy of [$driver getName]"
+}
+
+# Worst slew at a pin in ps, over rise and fall, at one corner (ss, tt or ff).
+proc slew_at {pin corner} {
+  set pin [sta::get_port_pin_error pin $pin]
+  set scenes [sta::find_scenes $corner]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+# Splits each long net with many loads whose slowest load reads over LIMIT ps, the far half
+# taking a copy of its buffer (split_net). Nets with fewer than MIN_PINS pins, driver included,
+# and nets held out of repair are left. CORNER names the corner whose slew is read; with none,
+# the worst over the loaded corners. Returns the number of nets split.
+proc split_slow_nets {min_pins limit {corner {}}} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] < $min_pins} { continue }
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+      set slew [expr {$corner eq "" ? [get_property $pin slew_max] : [slew_at $pin $corner]}]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $limit} { continue }
+    set driver [lindex [get_cells -of_objects [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]] 0]
+    if {$driver eq "" || ![string match {[BI][UN][FV]*} [get_property $driver ref_name]]} {
+      puts [format "eco: %s reads %.0f ps but has no buffer to copy" [$net getName] $worst]
+      continue
+    }
+    split_net $block $net eco_split_$split
+    incr split
+  }
+  puts "eco: $split nets split for slew"
+  return $split
 }
