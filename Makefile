@@ -165,8 +165,20 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-cone_engine handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-btag_top || status=1; \
-	$(MAKE) --no-print-directory flat-timing targets || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing targets scan-shift four-state bus-routes clock-layers || status=1; \
 	exit $$status
+
+# ROUTES OF THE ROUTED TOP
+# bus-routes fails when a cluster-bus port net runs more than 1.15 times its straight distance
+# plus 5 um; clock-layers reports the H-tree and upper clock nets by layer.
+.PHONY: bus-routes clock-layers
+bus-routes: $(TOP_BUILD)/final.odb
+	mkdir -p $(CHECKS)
+	openroad -python -no_splash -exit scripts/routes.py bus $(TOP_BUILD)/final.odb $(CHECKS)/bus_routes.txt
+
+clock-layers: $(TOP_BUILD)/final.odb
+	mkdir -p $(CHECKS)
+	openroad -python -no_splash -exit scripts/routes.py clock $(TOP_BUILD)/final.odb $(CHECKS)/clock_layers.txt
 
 signoff-cone_engine: engine-final
 	rm -rf build/signoff/cone_engine

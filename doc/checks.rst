@@ -389,3 +389,22 @@ Not covered
 - The engine tap is read at the engine's clock root buffer, a few picoseconds of wire inside the pin.
 - Hold across an engine edge covers the data pins and the scan pins, and not the clock pin itself.
 - ``ctl_clk`` flops are timed, but are left out of the insertion and skew figures, which are for ``clk``.
+
+Routes and the ECO's final timing
+---------------------------------
+
+Three scripts of our own read the routed top.
+``make signoff`` runs the first two after flat timing and the targets, and the top's ECO stage runs the third.
+
+- ``scripts/routes.py bus`` (``make bus-routes``) traces every cluster-bus port net from its pin on the die edge to its port buffer, with its wire length on each layer, its vias and its straight distance, into ``build/checks/bus_routes.txt``.
+  It fails when a net is longer than 1.15 times its straight distance plus 5 um, when a port net has a cell other than its port buffer or no wire, and when the database has no such net.
+- ``scripts/routes.py clock`` (``make clock-layers``) gives the wire length on each layer of every H-tree net (``htree_*``) and every clock net above the register leaves, with their share on M6 and M7, into ``build/checks/clock_layers.txt``.
+  It is a report: it fails only when the database has no routed H-tree net or a clock net has no wire.
+- ``flow/btag_top/eco_check.tcl`` reads the ECO's routed database with the wires extracted after its routing, one corner a session, and fails when setup or hold reads more than 4 ps worse than the figure that the ECO's repair left at that corner, when the repair's figures cannot be read, or when a corner has none.
+
+Seen to fail
+~~~~~~~~~~~~
+
+- ``routes.py bus`` on the routed top of run r13 (its ``final.odb``): 786 of the 1,026 port nets were longer than the limit, the worst ``clu_in_data[353]`` at 329.7 um against 109.3 um straight (73.8 um on M2, 57.1 on M3, 23.1 on M4, 8.9 on M5, 109.2 on M6, 57.7 on M7, 69 vias), and the script exited with an error.
+- ``eco_check.tcl`` at FF on the routed top of run r13, with its sign-off SPEF as the final wires and a repair figure of +5.0 ps of hold: it read hold -6.4 ps, as sign-off did, and 7 slew violations, and stopped with ``the final wires read more than 4 ps worse than the repair``.
+- ``routes.py clock`` on a database in which only the cluster-bus nets were routed (a trial of their guides): it stopped with ``clock net clk has no wire``.

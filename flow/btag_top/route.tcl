@@ -1,8 +1,12 @@
 source flow/btag_top/setup.tcl
 source flow/btag_top/corners.tcl
+source flow/btag_top/balance.tcl
+source flow/scripts/eco.tcl
 set reports $build/reports
 
-read_top_corners
+# The typical corner is loaded beside the slow and fast ones, for the clock slew limit that
+# sign-off sets there.
+read_top_corners {ss tt ff}
 read_db $build/cts.odb
 set_asap7_rc
 set_asap7_dont_use
@@ -30,10 +34,28 @@ hold_bus_port_nets
 estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
 
+# CLOCK BALANCE
+# Tap balance, early port registers and slow register clock leaves (balance.tcl), on the
+# router's estimate and ahead of every repair.
+# The router follows the edits from before the first one, so that it routes the changed nets again.
+global_route -start_incremental
+balance_taps
+set register_pins [delay_early_port_registers]
+speed_slow_leaves $register_pins 50.0
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_balance.rpt
+estimate_parasitics -global_routing
+
 # REPAIR
 # The slew margin covers the step from the global-route estimate to extraction, as in the engine.
-repair_design -slew_margin 25 -cap_margin 10
+# Long nets with many loads: in run r12 the scan-enable branches of u_port_sw and the broadcast
+# pipe read up to 381 ps at SS against 320 ps, which repair_design left. Each buffered net with
+# 16 loads or more and a load over 270 ps at SS is split in two, the far half taking a copy of its
+# buffer, as in the engine's ECO. The cluster-bus output buffers are sized to 260 ps at SS.
 global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 10
+split_slow_nets 17 270.0 ss
+size_bus_outputs 260.0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 estimate_parasitics -global_routing
@@ -44,10 +66,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
 estimate_parasitics -global_routing
 global_connect
+puts "global route: [bus_guides] cluster-bus port nets given straight guides"
 
 # SLACK AT GLOBAL ROUTE
 set_case_analysis 0 [get_ports scan_en]
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   puts [format "global route %s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]

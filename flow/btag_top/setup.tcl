@@ -36,3 +36,60 @@ proc hold_bus_port_nets {} {
   if {$count != 2 * 513} { error "expected 1026 cluster-bus port nets, found $count" }
   return $count
 }
+
+# STRAIGHT GUIDES FOR THE CLUSTER-BUS PORT NETS
+# Each port net runs from its pin on the die edge across an engine on M6 to its port buffer at the
+# spine edge, on the pin's own row. The global router sees only about a third of the M6 tracks over
+# an engine as free and sends many of these nets round: in run r13, 413 of the 512 input nets were
+# longer than 120 um against 109 um straight, the worst 329.7 um with 73.8 um on M2, through the
+# channel between the engine rows, and 18 read over 320 ps of slew at SS. Their guides are
+# replaced by one M6 run on the rows of the pin and the buffer, and a drop on every layer at the
+# buffer. Returns the number of nets.
+proc bus_guides {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match clu_* [$bterm getName]]} { continue }
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} { error "[$net getName] has [llength $iterms] cell pins" }
+    set pin [$bterm getBBox]
+    set cell [[lindex $iterms 0] getBBox]
+    set pin_col [gcell_index $xs [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set pin_row [gcell_index $ys [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set cell_col [gcell_index $xs [expr {([$cell xMin] + [$cell xMax]) / 2}]]
+    set cell_row [gcell_index $ys [expr {([$cell yMin] + [$cell yMax]) / 2}]]
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    set rows [lsort -integer [list $pin_row $cell_row]]
+    set cols [lsort -integer [list $pin_col $cell_col]]
+    set run [gcell_box $xs $ys [lindex $cols 0] [lindex $rows 0] [lindex $cols 1] [lindex $rows 1]]
+    odb::dbGuide_create $net [$tech findLayer M6] [$tech findLayer M6] $run 0
+    set drop [gcell_box $xs $ys $cell_col $cell_row $cell_col $cell_row]
+    foreach layer {M1 M2 M3 M4 M5 M7} {
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $drop 0
+    }
+    incr count
+  }
+  return $count
+}
+proc gcell_index {edges value} {
+  set index 0
+  foreach edge $edges {
+    if {$edge > $value} { break }
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+proc gcell_box {xs ys col0 row0 col1 row1} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set x1 [expr {$col1 + 1 < [llength $xs] ? [lindex $xs [expr {$col1 + 1}]] : [$die xMax]}]
+  set y1 [expr {$row1 + 1 < [llength $ys] ? [lindex $ys [expr {$row1 + 1}]] : [$die yMax]}]
+  set box [odb::Rect]
+  $box init [lindex $xs $col0] [lindex $ys $row0] $x1 $y1
+  return $box
+}
