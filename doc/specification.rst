@@ -1372,7 +1372,7 @@ Routing and GDS
 - The cluster-bus port nets, from each pin across its engine to the port buffer at the spine edge, are kept out of repair (``hold_bus_port_nets``, from the tree stage on). A cell on such a net has no row over the engine and lands in the strips above and below it: in run r12 hold repair put 424 buffers there, each bit ran to the strip and back, and the slew repair strung repeaters along the detours. Hold buffers for the bus inputs now sit between the port buffer and the station.
 - Every stage that repairs reads the SDC with the wires in place (estimated at global route, extracted in the ECO), since the port budgets count from the register nearest the mean clock arrival and sign-off picks that register on its extracted layout. Read before the wires, the ECO of run r12 counted from a register 20 ps later at FF than sign-off's, and bus inputs that it had repaired to +9.7 ps of hold read -10.3 ps.
 
-- The cluster-bus port nets get straight guides (``bus_guides`` in ``flow/btag_top/setup.tcl``) after global routing and again before the ECO's routing: one M6 run on the rows of the pin and the port buffer, and a drop on every layer at the buffer. The global router sees only about a third of the M6 tracks over an engine as free (six of nine tracks of a gcell read as used before any net), and it sent most of these nets round even when routing them alone: in run r13, 413 of the 512 input nets were longer than 120 um against 109 um straight, the worst 329.7 um with 73.8 um on M2 in the channel between the engine rows, and 18 inputs read over 320 ps of slew at SS.
+- The cluster-bus port nets get straight guides (``bus_guides`` in ``flow/btag_top/setup.tcl``) after global routing and again before the ECO's routing: one M6 run on the rows of the pin and the port buffer, and a drop on every layer at the buffer. The global router sent most of these nets round even when it routed them alone, with no other net in the design (190,516 um for the 1,026 nets, 186 um each against about 110 um straight; its capacity map then read 6 of the 9 M6 tracks of most gcells over an engine as taken, against 3 in the spine); what in the router makes the detours was not found: in run r13, 413 of the 512 input nets were longer than 120 um against 109 um straight, the worst 329.7 um with 73.8 um on M2 in the channel between the engine rows, and 18 inputs read over 320 ps of slew at SS.
 
 Clock balance at global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
