@@ -37,11 +37,13 @@ puts [format "global route: setup %.1f ps, hold %.1f ps before repair" [worst_sl
 # CLOCK BALANCE
 # Tap balance, early port registers and slow register clock leaves (balance.tcl), on the
 # router's estimate and ahead of every repair.
-# The router follows the edits from before the first one, so that it routes the changed nets again.
-global_route -start_incremental
+# As after each repair below, the incremental route starts after the edits and before the
+# legalization: started ahead of them, it stopped at its end on EST-0104 (inconsistent parasitics
+# state).
 balance_taps
 set register_pins [delay_early_port_registers]
 speed_slow_leaves $register_pins 50.0
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_balance.rpt
 estimate_parasitics -global_routing
@@ -52,10 +54,10 @@ estimate_parasitics -global_routing
 # pipe read up to 381 ps at SS against 320 ps, which repair_design left. Each buffered net with
 # 16 loads or more and a load over 270 ps at SS is split in two, the far half taking a copy of its
 # buffer, as in the engine's ECO. The cluster-bus output buffers are sized to 260 ps at SS.
-global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
 split_slow_nets 17 270.0 ss
 size_bus_outputs 260.0
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 estimate_parasitics -global_routing
