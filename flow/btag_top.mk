@@ -75,13 +75,21 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(TOP_CTS_STAMP) $(TOP_ENGINE_FINA
 
 top-cts: $(TOP_BUILD)/cts.odb
 
+# CLOCK BALANCE BEFORE ROUTING
+TOP_BALANCE_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/balance, \
+  $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/balance.tcl flow/scripts/eco.tcl $(TOP_SDC) $(TOP_BACKEND_TCL))
+
+$(TOP_BUILD)/balanced.odb: $(TOP_BUILD)/cts.odb $(TOP_BALANCE_STAMP)
+	rm -f $@
+	$(call openroad_stage,$(TOP_BACKEND_THREADS),$(TOP_FLOW)/clock_balance.tcl,$(TOP_BUILD)/logs/clock_balance.log,$(TOP_BACKEND_ENV))
+
 # ROUTING
 TOP_ROUTE_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/route, \
   $(TOP_FLOW)/route.tcl $(TOP_FLOW)/balance.tcl flow/scripts/eco.tcl $(TOP_SDC) $(TOP_BACKEND_TCL))
 TOP_DETAIL_ROUTE_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/detail_route, \
   $(TOP_FLOW)/detail_route.tcl flow/scripts/asap7.tcl)
 
-$(TOP_BUILD)/grouted.odb: $(TOP_BUILD)/cts.odb $(TOP_ROUTE_STAMP)
+$(TOP_BUILD)/grouted.odb: $(TOP_BUILD)/balanced.odb $(TOP_ROUTE_STAMP)
 	rm -f $@
 	$(call openroad_stage,$(TOP_BACKEND_THREADS),$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/route.log,$(TOP_BACKEND_ENV))
 

@@ -63,7 +63,7 @@ proc balance_taps {} {
 # EARLY PORT REGISTERS
 # Sign-off holds the registers on port paths within 50 ps of the mean clock arrival at each
 # corner. In run r12 u_track_ingress/in_last_q, on the short gated branch of the track ingress,
-# came 62.1 ps early at SS. A port register more than 35 ps early at some corner gets a buffer
+# came 62.1 ps early at SS. A port register more than LIMIT ps early at some corner gets a buffer
 # ahead of its clock pin, of the size that brings it nearest the mean at all three corners.
 # The scan ports are left out: scan enable reaches every register, and sign-off counts them in
 # shift mode only, against 500 ps. Returns the register clock pins with their arrivals.
@@ -75,7 +75,7 @@ proc worst_offset {pin means} {
   return $worst
 }
 
-proc delay_early_port_registers {} {
+proc delay_early_port_registers {limit} {
   set block [ord::get_db_block]
   set data_inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -99,12 +99,15 @@ proc delay_early_port_registers {} {
     foreach vt {L R SL} { lappend delay_cells BUFx${size}_ASAP7_75t_$vt }
   }
   set delayed 0
+  set earliest {0.0 none}
   dict for {pin corners} $register_pins {
     set name [get_full_name $pin]
     if {![dict exists $port_registers [file dirname $name]]} { continue }
     set early 0
     dict for {corner seconds} $corners {
-      if {[dict get $means $corner] - $seconds * 1e12 > 35.0} { set early 1 }
+      set ahead [expr {[dict get $means $corner] - $seconds * 1e12}]
+      if {$ahead > [lindex $earliest 0]} { set earliest [list $ahead "$name at $corner"] }
+      if {$ahead > $limit} { set early 1 }
     }
     if {!$early} { continue }
     set before [arrivals $pin]
@@ -130,7 +133,8 @@ proc delay_early_port_registers {} {
     puts "balance: $name delayed by $best from [dict map {c ps} $before { format %.1f $ps }] to [dict map {c ps} [arrivals $pin] { format %.1f $ps }] ps"
     incr delayed
   }
-  puts "balance: $delayed port registers delayed"
+  puts [format "balance: earliest port register %.1f ps ahead of the mean (%s), %d delayed" \
+    {*}$earliest $delayed]
   return $register_pins
 }
 

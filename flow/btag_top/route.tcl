@@ -7,7 +7,7 @@ set reports $build/reports
 # The typical corner is loaded beside the slow and fast ones, for the clock slew limit that
 # sign-off sets there.
 read_top_corners {ss tt ff}
-read_db $build/cts.odb
+read_db $build/balanced.odb
 set_asap7_rc
 set_asap7_dont_use
 set_mesh_rc
@@ -34,15 +34,11 @@ hold_bus_port_nets
 estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
 
-# CLOCK BALANCE
-# Tap balance, early port registers and slow register clock leaves (balance.tcl), on the
-# router's estimate and ahead of every repair.
-# As after each repair below, the incremental route starts after the edits and before the
-# legalization: started ahead of them, it stopped at its end on EST-0104 (inconsistent parasitics
-# state).
+# TAP BALANCE
+# The leg buffers are sized on the router's estimate (balance.tcl), since the router's choice of
+# layers for the H-tree sets the taps' arrivals. The delays ahead of port registers, the clock leaf
+# drivers and the splits of long nets came in the stage before (clock_balance.tcl).
 balance_taps
-set register_pins [delay_early_port_registers]
-speed_slow_leaves $register_pins 50.0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_balance.rpt
@@ -50,12 +46,8 @@ estimate_parasitics -global_routing
 
 # REPAIR
 # The slew margin covers the step from the global-route estimate to extraction, as in the engine.
-# Long nets with many loads: in run r12 the scan-enable branches of u_port_sw and the broadcast
-# pipe read up to 381 ps at SS against 320 ps, which repair_design left. Each buffered net with
-# 16 loads or more and a load over 270 ps at SS is split in two, the far half taking a copy of its
-# buffer, as in the engine's ECO. The cluster-bus output buffers are sized to 260 ps at SS.
+# The cluster-bus output buffers are sized to 260 ps at SS (balance.tcl).
 repair_design -slew_margin 25 -cap_margin 10
-split_slow_nets 17 270.0 ss
 size_bus_outputs 260.0
 global_route -start_incremental
 detailed_placement

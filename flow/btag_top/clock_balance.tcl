@@ -1,0 +1,41 @@
+# CLOCK BALANCE STAGE, BETWEEN THE TREE AND GLOBAL ROUTE
+# Delays ahead of early port registers, moves or sizes the drivers of slow register clock leaves
+# and splits long nets with many loads (balance.tcl, flow/scripts/eco.tcl), on wires estimated from
+# placement, and legalizes. These edits make and move cells through odb, which the global router's
+# incremental mode does not follow: in the global-route stage they stopped it on EST-0104
+# (inconsistent parasitics state) and crashed its legalization (GlobalRouter::addDirtyNet). Here
+# they come before any route, so the global route, its repair and the ECO's extraction all see
+# them. The limits sit under sign-off's for the step from the estimate to the extracted wires.
+source flow/btag_top/setup.tcl
+source flow/btag_top/corners.tcl
+source flow/btag_top/balance.tcl
+source flow/scripts/eco.tcl
+set reports $build/reports
+
+# The typical corner is loaded beside the slow and fast ones, for the clock slew limit that
+# sign-off sets there.
+read_top_corners {ss tt ff}
+read_db $build/cts.odb
+set_asap7_rc
+set_asap7_dont_use
+set_mesh_rc
+set ::clock_tree_built 1
+read_sdc_strict constraints/btag_top.func.sdc
+unset_case_analysis [get_ports scan_en]
+hold_bus_port_nets
+estimate_parasitics -placement
+
+# Port registers are delayed from 25 ps ahead of the mean: at global route u_track_ingress/in_last_q
+# read 45.3 ps ahead at SS where this estimate put it under 35 ps, and the extraction of run r13
+# read it 52.4 ps ahead, over sign-off's 50 ps.
+set register_pins [delay_early_port_registers 25.0]
+speed_slow_leaves $register_pins 50.0
+split_slow_nets 17 270.0 ss
+detailed_placement
+estimate_parasitics -placement
+foreach corner {ss tt ff} {
+  puts [format "balance %s: setup %.1f ps, hold %.1f ps" $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+check_cells
+write_db $build/balanced.odb
