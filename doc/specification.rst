@@ -1374,17 +1374,18 @@ Routing and GDS
 
 - The cluster-bus port nets get straight guides (``bus_guides`` in ``flow/btag_top/setup.tcl``) after global routing and again before the ECO's routing: one M6 run on the rows of the pin and the port buffer, and a drop on every layer at the buffer. The global router sent most of these nets round even when it routed them alone, with no other net in the design (190,516 um for the 1,026 nets, 186 um each against about 110 um straight; its capacity map then read 6 of the 9 M6 tracks of most gcells over an engine as taken, against 3 in the spine); what in the router makes the detours was not found: in run r13, 413 of the 512 input nets were longer than 120 um against 109 um straight, the worst 329.7 um with 73.8 um on M2 in the channel between the engine rows, and 18 inputs read over 320 ps of slew at SS.
 
-Clock balance at global route
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock balance before and at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/btag_top/balance.tcl``, run in the global-route stage with the SS, TT and FF corners loaded on the router's estimate, makes every edit that moves a cell or changes the clock, so that the detailed routing and the ECO's extraction see them:
+Every edit that moves a cell or changes the clock comes ahead of detailed routing, so that the routing and the ECO's extraction see it.
+``flow/btag_top/clock_balance.tcl`` (the stage between the tree and global route, ``balanced.odb``) works with the SS, TT and FF corners loaded on wires estimated from placement (procedures in ``flow/btag_top/balance.tcl``):
 
-- the tap balance (see Clock tree);
-- a buffer ahead of the clock pin of every port register more than 35 ps ahead of the mean arrival at some corner, of the size that brings it nearest the mean at all three (sign-off allows 50 ps);
+- a buffer ahead of the clock pin of every port register more than 25 ps ahead of the mean arrival at some corner, of the size that brings it nearest the mean at all three (sign-off allows 50 ps; placement's estimate put ``u_track_ingress/in_last_q`` 34.9 ps ahead at SS where global route read 45.3 ps, and the extraction of run r13 read it 52.4 ps ahead);
 - for every register clock leaf with a pin over 50 ps of slew at TT (sign-off allows 60 ps), its driver moved to the centre of its sinks where it stands more than 20 um from it, or else sized up;
-- after the slew repair, each buffered net of 16 loads or more with a load over 270 ps at SS split in two, as in the engine's ECO (``split_slow_nets`` in ``flow/scripts/eco.tcl``), and the cluster-bus output buffers sized until their outputs read 260 ps or less at SS.
+- each buffered net of 16 loads or more with a load over 270 ps at SS split in two, the far half taking a copy of its buffer, as in the engine's ECO (``split_slow_nets`` in ``flow/scripts/eco.tcl``).
 
-The limits sit 5 to 20 ps under those that the ECO of run r13 used on extracted wires, for the step from the estimate to the extraction.
+These edits make and move cells through odb, which the global router's incremental mode does not follow: run in the global-route stage, they stopped it on ``EST-0104`` (inconsistent parasitics state) or crashed its legalization (``GlobalRouter::addDirtyNet``).
+The global-route stage then sizes the H-tree leg buffers (the tap balance, see Clock tree) and, after the slew repair, the cluster-bus output buffers until their outputs read 260 ps or less at SS; both only swap cells.
 In run r13 these edits ran in the ECO after its extraction: a leaf driver moved there by 73.2 um launched a scan hop that the hold repair had passed on the old wires, and sign-off read -6.4 ps of hold at FF on it.
 
 ECO on the routed top
