@@ -85,7 +85,7 @@ $(TOP_BUILD)/balanced.odb: $(TOP_BUILD)/cts.odb $(TOP_BALANCE_STAMP)
 
 # ROUTING
 TOP_ROUTE_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/route, \
-  $(TOP_FLOW)/route.tcl $(TOP_FLOW)/balance.tcl flow/scripts/eco.tcl $(TOP_SDC) $(TOP_BACKEND_TCL))
+  $(TOP_FLOW)/route.tcl $(TOP_SDC) $(TOP_BACKEND_TCL))
 TOP_DETAIL_ROUTE_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/detail_route, \
   $(TOP_FLOW)/detail_route.tcl flow/scripts/asap7.tcl)
 

@@ -1,7 +1,8 @@
 # CLOCK BALANCE STAGE, BETWEEN THE TREE AND GLOBAL ROUTE
 # Delays ahead of early port registers, moves or sizes the drivers of slow register clock leaves
 # and splits long nets with many loads (balance.tcl, flow/scripts/eco.tcl), on wires estimated from
-# placement, and legalizes. These edits make and move cells through odb, which the global router's
+# placement, and legalizes; then sizes the H-tree legs and the cluster-bus output buffers on a
+# global route's estimate. These edits make and move cells through odb, which the global router's
 # incremental mode does not follow: in the global-route stage they stopped it on EST-0104
 # (inconsistent parasitics state) and crashed its legalization (GlobalRouter::addDirtyNet). Here
 # they come before any route, so the global route, its repair and the ECO's extraction all see
@@ -32,7 +33,20 @@ set register_pins [delay_early_port_registers 25.0]
 speed_slow_leaves $register_pins 50.0
 split_slow_nets 17 270.0 ss
 detailed_placement
-estimate_parasitics -placement
+
+# TAP BALANCE AND BUS OUTPUT BUFFERS
+# The leg buffers are sized on the global router's estimate, since its choice of layers for the
+# H-tree sets the taps' arrivals, and the cluster-bus output buffers with them (cell swaps only).
+# This route only serves the estimate: the global-route stage routes the block afresh. Run in the
+# global-route stage around its incremental mode, the sizing stopped it on EST-0104 as well.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/balance_congestion.rpt
+estimate_parasitics -global_routing
+balance_taps
+size_bus_outputs 260.0
+detailed_placement
 foreach corner {ss tt ff} {
   puts [format "balance %s: setup %.1f ps, hold %.1f ps" $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]

@@ -1,12 +1,8 @@
 source flow/btag_top/setup.tcl
 source flow/btag_top/corners.tcl
-source flow/btag_top/balance.tcl
-source flow/scripts/eco.tcl
 set reports $build/reports
 
-# The typical corner is loaded beside the slow and fast ones, for the clock slew limit that
-# sign-off sets there.
-read_top_corners {ss tt ff}
+read_top_corners
 read_db $build/balanced.odb
 set_asap7_rc
 set_asap7_dont_use
@@ -34,21 +30,9 @@ hold_bus_port_nets
 estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
 
-# TAP BALANCE
-# The leg buffers are sized on the router's estimate (balance.tcl), since the router's choice of
-# layers for the H-tree sets the taps' arrivals. The delays ahead of port registers, the clock leaf
-# drivers and the splits of long nets came in the stage before (clock_balance.tcl).
-balance_taps
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_balance.rpt
-estimate_parasitics -global_routing
-
 # REPAIR
 # The slew margin covers the step from the global-route estimate to extraction, as in the engine.
-# The cluster-bus output buffers are sized to 260 ps at SS (balance.tcl).
 repair_design -slew_margin 25 -cap_margin 10
-size_bus_outputs 260.0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
@@ -64,7 +48,7 @@ puts "global route: [bus_guides] cluster-bus port nets given straight guides"
 
 # SLACK AT GLOBAL ROUTE
 set_case_analysis 0 [get_ports scan_en]
-foreach corner {ss tt ff} {
+foreach corner {ss ff} {
   puts [format "global route %s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
