@@ -1378,14 +1378,15 @@ Clock balance before and at global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every edit that moves a cell or changes the clock comes ahead of detailed routing, so that the routing and the ECO's extraction see it.
-``flow/btag_top/clock_balance.tcl`` (the stage between the tree and global route, ``balanced.odb``) works with the SS, TT and FF corners loaded on wires estimated from placement (procedures in ``flow/btag_top/balance.tcl``):
+``flow/btag_top/clock_balance.tcl`` (the stage between the tree and global route, ``balanced.odb``) works with the SS, TT and FF corners loaded, first on wires estimated from placement (procedures in ``flow/btag_top/balance.tcl``):
 
 - a buffer ahead of the clock pin of every port register more than 25 ps ahead of the mean arrival at some corner, of the size that brings it nearest the mean at all three (sign-off allows 50 ps; placement's estimate put ``u_track_ingress/in_last_q`` 34.9 ps ahead at SS where global route read 45.3 ps, and the extraction of run r13 read it 52.4 ps ahead);
 - for every register clock leaf with a pin over 50 ps of slew at TT (sign-off allows 60 ps), its driver moved to the centre of its sinks where it stands more than 20 um from it, or else sized up;
 - each buffered net of 16 loads or more with a load over 270 ps at SS split in two, the far half taking a copy of its buffer, as in the engine's ECO (``split_slow_nets`` in ``flow/scripts/eco.tcl``).
 
-These edits make and move cells through odb, which the global router's incremental mode does not follow: run in the global-route stage, they stopped it on ``EST-0104`` (inconsistent parasitics state) or crashed its legalization (``GlobalRouter::addDirtyNet``).
-The global-route stage then sizes the H-tree leg buffers (the tap balance, see Clock tree) and, after the slew repair, the cluster-bus output buffers until their outputs read 260 ps or less at SS; both only swap cells.
+After legalizing them, the stage routes the block globally for an estimate, sizes the H-tree leg buffers on it (the tap balance, see Clock tree), since the router's choice of layers sets the taps' arrivals, and sizes the cluster-bus output buffers until their outputs read 260 ps or less at SS; both only swap cells, and the cells are legalized again.
+The global-route stage then routes the block afresh, as in run r13.
+These edits make and move cells through odb, which the global router's incremental mode does not follow: run in the global-route stage, they stopped it on ``EST-0104`` (inconsistent parasitics state) or crashed its legalization (``GlobalRouter::addDirtyNet``), and the tap sizing alone, between its incremental calls, stopped it on ``EST-0104`` too.
 In run r13 these edits ran in the ECO after its extraction: a leaf driver moved there by 73.2 um launched a scan hop that the hold repair had passed on the old wires, and sign-off read -6.4 ps of hold at FF on it.
 
 ECO on the routed top
