@@ -85,7 +85,7 @@ $(TOP_BUILD)/balanced.odb: $(TOP_BUILD)/cts.odb $(TOP_BALANCE_STAMP)
 
 # ROUTING
 TOP_ROUTE_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/route, \
-  $(TOP_FLOW)/route.tcl $(TOP_SDC) $(TOP_BACKEND_TCL))
+  $(TOP_FLOW)/route.tcl $(TOP_FLOW)/guides.tcl $(TOP_SDC) $(TOP_BACKEND_TCL))
 TOP_DETAIL_ROUTE_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/detail_route, \
   $(TOP_FLOW)/detail_route.tcl flow/scripts/asap7.tcl)
 
@@ -103,7 +103,7 @@ top-route: $(TOP_BUILD)/routed.odb
 # The stage ends with a timing read of its routed result, one corner a session (eco_check.tcl),
 # and the database stands only when all three pass.
 TOP_ECO_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/eco, \
-  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_check.tcl flow/scripts/eco.tcl $(TOP_SDC) $(TOP_BACKEND_TCL))
+  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_check.tcl $(TOP_FLOW)/guides.tcl flow/scripts/eco.tcl $(TOP_SDC) $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/routed.odb $(TOP_ECO_STAMP)
 	rm -f $@ $(TOP_BUILD)/eco_final.spef

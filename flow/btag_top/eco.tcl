@@ -1,5 +1,6 @@
 source flow/btag_top/setup.tcl
 source flow/btag_top/corners.tcl
+source flow/btag_top/guides.tcl
 source flow/scripts/eco.tcl
 set reports $build/reports
 
@@ -60,7 +61,7 @@ foreach corner {ss tt ff} {
 }
 close $figures
 
-set ::eco_before_route bus_guides
+set ::eco_before_route straight_guides
 eco_finish M2-M7 M6-M7 $reports/eco_drc.rpt
 global_connect
 check_cells

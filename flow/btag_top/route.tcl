@@ -1,5 +1,6 @@
 source flow/btag_top/setup.tcl
 source flow/btag_top/corners.tcl
+source flow/btag_top/guides.tcl
 set reports $build/reports
 
 read_top_corners
@@ -45,6 +46,7 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 global_connect
 puts "global route: [bus_guides] cluster-bus port nets given straight guides"
+puts "global route: [htree_guides] H-tree nets given straight guides"
 
 # SLACK AT GLOBAL ROUTE
 set_case_analysis 0 [get_ports scan_en]
