@@ -1374,6 +1374,8 @@ Routing and GDS
 
 - The cluster-bus port nets get straight guides (``bus_guides`` in ``flow/btag_top/setup.tcl``) after global routing and again before the ECO's routing: one M6 run on the rows of the pin and the port buffer, and a drop on every layer at the buffer. The global router sent most of these nets round even when it routed them alone, with no other net in the design (190,516 um for the 1,026 nets, 186 um each against about 110 um straight; its capacity map then read 6 of the 9 M6 tracks of most gcells over an engine as taken, against 3 in the spine); what in the router makes the detours was not found: in run r13, 413 of the 512 input nets were longer than 120 um against 109 um straight, the worst 329.7 um with 73.8 um on M2 in the channel between the engine rows, and 18 inputs read over 320 ps of slew at SS.
 
+- The H-tree's trunk, centre, arms and legs get straight guides too (``htree_guides`` in ``flow/btag_top/guides.tcl``): one guide on M7 (vertical) or M6 (horizontal) over the band of the net's pins, and a drop on every layer at each pin. In the first global route of run r14 the west legs ran 119 and 74 um on M6 beside their 76 um on M7, which would make their taps late against the east ones, and no tap sizing follows the balance stage.
+
 Clock balance before and at global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
