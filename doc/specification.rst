@@ -1398,7 +1398,7 @@ ECO on the routed top
 
 - slew repair of what the extraction shows beyond the estimate, with repeaters of ``BUFx4`` and larger, since a repeater beside an engine lands at the nearest free row;
 - setup repair with 5 ps of margin and hold repair with 15 ps (at most 10% new buffers), because flat timing reads the top's hold up to 8 ps worse than the top alone;
-- every signal wire removed and the block routed again from its guides, as in the engine's ECO, with the cluster-bus guides set straight again;
+- every signal wire removed and the block routed again from its guides, as in the engine's ECO, with the straight guides of the cluster bus and the H-tree set again;
 - the routed result extracted once more (``eco_final.spef``) and timed one corner a session by ``flow/btag_top/eco_check.tcl``, which stops the flow when setup or hold at a corner reads more than 4 ps worse than the repair's own figure there (``reports/eco_repair.txt``). On the routed top of run r13 the check read hold -6.4 ps at FF, as sign-off did, and stopped.
 
 Clock tree
