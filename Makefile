@@ -7,6 +7,7 @@ CI_LOGS := build/ci
 -include flow/cone_engine.mk
 -include flow/btag_top.mk
 -include flow/measure.mk
+-include flow/handoff.mk
 
 .PHONY: help ci function-cone_engine function-btag_top early-cone_engine early-btag_top \
   check-floorplan-cone_engine check-floorplan-btag_top check-chains-btag_top check-floorplan-fault
@@ -19,6 +20,7 @@ help:
 	@echo "make engine-final           cone_engine to GDS and its routed views"
 	@echo "make top-final              btag_top to GDS, with the engine's GDS merged, and its views"
 	@echo "make handoff                GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make check-abstract         the engine LEF against its GDS and final database"
 	@echo "make signoff                both levels to GDS, their sign-off runs and the flat timing"
 
 # FUNCTION
@@ -165,7 +167,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-cone_engine handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-btag_top || status=1; \
-	$(MAKE) --no-print-directory -k flat-timing targets scan-shift four-state bus-routes clock-layers || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing targets scan-shift four-state bus-routes clock-layers check-abstract || status=1; \
 	exit $$status
 
 # ROUTES OF THE ROUTED TOP

@@ -408,3 +408,15 @@ Seen to fail
 - ``routes.py bus`` on the routed top of run r13 (its ``final.odb``): 786 of the 1,026 port nets were longer than the limit, the worst ``clu_in_data[353]`` at 329.7 um against 109.3 um straight (73.8 um on M2, 57.1 on M3, 23.1 on M4, 8.9 on M5, 109.2 on M6, 57.7 on M7, 69 vias), and the script exited with an error.
 - ``eco_check.tcl`` at FF on the routed top of run r13, with its sign-off SPEF as the final wires and a repair figure of +5.0 ps of hold: it read hold -6.4 ps, as sign-off did, and 7 slew violations, and stopped with ``the final wires read more than 4 ps worse than the repair``.
 - ``routes.py clock`` on a database in which only the cluster-bus nets were routed (a trial of their guides): it stopped with ``clock net clk has no wire``.
+
+Engine abstract
+---------------
+
+``scripts/abstract_check.py`` (``make check-abstract``) holds the engine's LEF to its final database, which ``scripts/abstract_dump.py`` reads in OpenROAD, and to its GDS, which it reads in KLayout with the platform's layer map.
+On the engine of run r14 it passed in 60 s: the LEF SIZE, the die and the GDS top cell all measure 107.136 x 140.400 um, and the 423 LEF pins (421 signal pins on M4, ``VDD`` and ``VSS`` on M5) match the 423 terminals in direction, use and shape, the 2,969 pieces of the split supply straps covering the 519 strap boxes of the database with no area left over.
+Every pin lies on GDS metal of its layer when the pin datatype (251) is counted as metal, as the sign-off LVS counts it.
+The drawn wire reaches only 12 nm into each connected signal pin (6.2% of its area), and the reserved bits ``seed_data[30:26]`` have no wire at all.
+The OBS is on M1 to M5 only and covers 99.1% of the die and every shape of those layers outside the pins, with the five SRAMs, whose GDS cells are empty, taken from their LEF shapes.
+No shape lies on M6 to M9 or V5 to V8 anywhere in the GDS hierarchy, so the top can route M6 and M7 over the engine.
+We saw it reject each bad input of ``make check-abstract-fault`` with its own FAIL line: a LEF without ``seed_valid``, one without its M5 OBS (465.3 um2 of M5 metal uncovered), ``score_valid`` moved one M4 track (0.048 um), a SIZE one site (0.054 um) too wide, a ``PATH`` statement that the reader does not take, a GDS with one M6 shape in a child cell, and a missing GDS.
+The check does not look at the top's wires, so whether they reach the drawn 12 nm of each engine pin is left to the top's LVS.
