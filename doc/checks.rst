@@ -149,7 +149,7 @@ A missing input, a tool error, a time-out or a line of a report that cannot be r
 Flat timing
 ~~~~~~~~~~~
 
-``scripts/flat_timing.sh`` runs ``scripts/flat_timing.tcl`` in the standalone ``sta`` once for each of the modes ``func`` and ``shift`` at SS and at FF, four sessions on one thread each, at the same time.
+``scripts/flat_timing.sh`` runs ``scripts/flat_timing.tcl`` in the standalone ``sta`` once for each of the modes ``func`` and ``shift`` at SS, TT and FF, and once more for each with the engine's Liberty view in place of its netlist, twelve sessions on one thread each, at most six at a time (``STA_JOBS``).
 Each session holds one corner only.
 
 - The ASAP7 standard cells of all three Vt flavours are read first, so that the SDC stays in ps and fF, then the Liberty views of ``fakeram_256x64``, ``fakeram7_64x28`` and ``fakeram7_64x256``.
@@ -171,11 +171,11 @@ This changes nothing in ``func``, where no condition is true, and every figure c
      - limit
      - key
    * - setup WNS and TNS
-     - ``worst_slack`` and ``total_negative_slack``, SS only
+     - ``worst_slack`` and ``total_negative_slack``
      - WNS at least 0
      - ``flat_setup``
    * - hold WNS and TNS
-     - as for setup, at SS and FF
+     - as for setup
      - WNS at least 0
      - ``flat_hold``
    * - insertion delay
@@ -194,6 +194,14 @@ This changes nothing in ``func``, where no condition is true, and every figure c
      - worst hold slack of the paths through the input pins (``clk`` left out) and through the output pins of each engine instance
      - at least 0
      - ``flat_edge_hold``
+   * - hold-buffer share
+     - Liberty area of the cells named ``hold*`` in the top and in every engine copy, over the area of all cells of the netlists
+     - under 10%
+     - ``flat_hold_buffers``
+   * - engine view against flat timing
+     - for each interface of each engine copy (``bc_*``, ``seed_*``, ``score_*``, ``cfg_*``, ``rst_n``, ``scan_*``), the worst setup and hold slack of the model session (paths to the view's input pins and through its output pins) less that of the flat session (paths through the same pins)
+     - at most 10 ps
+     - ``model_edges``
 
 Clock gates are latches and the SRAMs have no register in their views, so only the edge-triggered flops are counted.
 Insertion and skew include the 5% derate, so they read about 5% high.
@@ -212,7 +220,7 @@ Every session writes ``build/checks/flat/timing/MODE_CORNER.txt``, one figure a 
    * - ``unannotated OWNER N``
      - drivers with loads but without parasitics, for ``top`` and each engine instance, which must be 0
    * - ``setup_wns``, ``setup_tns``, ``hold_wns``, ``hold_tns``
-     - ps, setup at SS only
+     - ps
    * - ``registers N``, ``unclocked N``
      - ``clk`` flops with and without a clock arrival
    * - ``insertion_max``, ``insertion_min``
@@ -221,14 +229,21 @@ Every session writes ``build/checks/flat/timing/MODE_CORNER.txt``, one figure a 
      - ps
    * - ``tap INSTANCE ARRIVAL PIN``
      - one line per engine
-   * - ``edge_hold INSTANCE input|output SLACK``
-     - two lines per engine
+   * - ``hold_buffers COUNT AREA TOTAL SHARE``
+     - hold buffers, their area and the area of all cells in um2, and the share in percent
+   * - ``edge_hold INSTANCE input|output SLACK``, ``edge_setup INSTANCE input|output SLACK``
+     - two lines of each per engine
+   * - ``interface INSTANCE GROUP SETUP HOLD``
+     - worst slack through the pins of one interface, six lines per engine, ``none`` where no path is timed
    * - ``end``
      - last line
 
+The model session writes ``model_MODE_CORNER.txt`` with the slack lines and one ``model_interface INSTANCE GROUP SETUP HOLD`` line per interface and engine.
 The driver reads every line against these forms and writes its verdicts to ``summary.txt`` in the same folder.
+Each flat session also writes the worst setup and hold path of each clock in full (``MODE_CORNER_paths.txt``), and the driver joins the verdicts, figures and paths of each mode and corner into ``MODE_CORNER.rpt``.
+An interface without a timed path fails, except the scan pins in ``func``.
 A session gets 1,800 s.
-A session takes about 2.5 min at 160,000 cells, and the four together take the same on four threads.
+A flat session takes about 2.5 min at 160,000 cells and a model session less than one, and the twelve took 6 min 45 s on four threads.
 
 Layout targets
 ~~~~~~~~~~~~~~
@@ -268,7 +283,7 @@ Running them
 ~~~~~~~~~~~~
 
 ``make flat-timing`` and ``make targets`` run the checks on the hand-off views and final databases.
-The inputs can be replaced from the environment: ``TOP_NETLIST``, ``ENGINE_NETLIST``, ``TOP_SPEF_SS``, ``TOP_SPEF_FF``, ``ENGINE_SPEF_SS`` and ``ENGINE_SPEF_FF`` for flat timing, and ``ENGINE_FINAL_ODB``, ``ENGINE_FLOORPLAN_ODB`` and ``TOP_FINAL_ODB`` for the targets.
+The inputs can be replaced from the environment: ``TOP_NETLIST``, ``ENGINE_NETLIST``, ``TOP_SPEF_SS``, ``TOP_SPEF_TT``, ``TOP_SPEF_FF``, ``ENGINE_SPEF_SS``, ``ENGINE_SPEF_TT``, ``ENGINE_SPEF_FF`` and ``ENGINE_VIEWS`` (the folder of the engine's Liberty views) for flat timing, and ``ENGINE_FINAL_ODB``, ``ENGINE_FLOORPLAN_ODB`` and ``TOP_FINAL_ODB`` for the targets.
 ``PENDING`` names another pending list, and ``RUN_STA=0`` judges the reports already in the work folder without running ``sta``.
 
 Results
@@ -343,7 +358,7 @@ Bad inputs
 ~~~~~~~~~~
 
 ``make flat-timing-fault`` and ``make targets-fault`` repeat these cases, and each fails when the check passes its bad input or rejects it for another reason.
-``tests/cases/flat_report.txt`` is a clean report, which must pass before its broken copies are tried.
+``tests/cases/flat_report.txt``, ``flat_model_report.txt`` and ``flat_paths.txt`` make a clean set of reports, which must pass before their broken copies are tried.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +375,12 @@ Bad inputs
    * - flat timing
      - ``tests/cases/wide_taps.sed``, taps 26 ps apart
      - ``flat_tap_spread`` fails, and is OPEN with ``tests/cases/pending_taps`` as the pending list
+   * - flat timing
+     - the paths report without its hold path
+     - ``lacks the worst setup or hold path``
+   * - flat timing
+     - ``tests/cases/optimistic_model.sed``, the model's hold at ``bc_*`` of ``u_engine_ne`` 14 ps better than flat
+     - ``model_edges`` fails
    * - flat timing
      - a missing engine SPEF
      - fails on its inputs before ``sta`` starts

@@ -9,34 +9,41 @@ MEASURE_FAULT := $(MEASURE)/fault
 flat-timing: $(ENGINE_BUILD)/views/cone_engine.lef $(TOP_BUILD)/final.odb
 	scripts/flat_timing.sh
 
-# The check must reject a report with a garbled figure, a report that lacks a tap, a tap spread
-# over its limit unless it is pending, a missing SPEF and an engine SPEF that lacks nets. A clean
+# The check must reject a report with a garbled figure, a report that lacks a tap, a report
+# without its worst paths, a tap spread over its limit unless it is pending, an engine view that
+# reads hold better than flat timing, a missing SPEF and an engine SPEF that lacks nets. A clean
 # report must pass first, so that each rejection is the fault's own.
+FLAT_CASES := clean garbled no_tap no_paths wide_taps optimistic_model
+flat_report = RUN_STA=0 MODES=func CORNERS=SS PENDING=$(2) WORK=$(MEASURE_FAULT)/timing_$(1) \
+  scripts/flat_timing.sh > $(MEASURE_FAULT)/timing_$(1)$(3).log
+
 flat-timing-fault: $(ENGINE_BUILD)/views/cone_engine.lef $(TOP_BUILD)/final.odb
 	rm -rf $(MEASURE_FAULT)/timing_*
-	mkdir -p $(MEASURE_FAULT)/timing_clean $(MEASURE_FAULT)/timing_garbled $(MEASURE_FAULT)/timing_no_tap \
-	  $(MEASURE_FAULT)/timing_wide_taps
-	cp tests/cases/flat_report.txt $(MEASURE_FAULT)/timing_clean/func_SS.txt
-	RUN_STA=0 MODES=func CORNERS=SS PENDING=/dev/null WORK=$(MEASURE_FAULT)/timing_clean \
-	  scripts/flat_timing.sh > $(MEASURE_FAULT)/timing_clean.log
-	sed 's/^skew \(.*\)/skew \1 ps/' tests/cases/flat_report.txt > $(MEASURE_FAULT)/timing_garbled/func_SS.txt
-	if RUN_STA=0 MODES=func CORNERS=SS PENDING=/dev/null WORK=$(MEASURE_FAULT)/timing_garbled \
-	  scripts/flat_timing.sh > $(MEASURE_FAULT)/timing_garbled.log; then \
-	  echo "the flat timing check passed a garbled report"; exit 1; fi
+	for case in $(FLAT_CASES); do \
+	  mkdir -p $(MEASURE_FAULT)/timing_$$case; \
+	  cp tests/cases/flat_report.txt $(MEASURE_FAULT)/timing_$$case/func_SS.txt; \
+	  cp tests/cases/flat_model_report.txt $(MEASURE_FAULT)/timing_$$case/model_func_SS.txt; \
+	  cp tests/cases/flat_paths.txt $(MEASURE_FAULT)/timing_$$case/func_SS_paths.txt; \
+	done
+	$(call flat_report,clean,/dev/null)
+	sed -i 's/^skew \(.*\)/skew \1 ps/' $(MEASURE_FAULT)/timing_garbled/func_SS.txt
+	if $(call flat_report,garbled,/dev/null); then echo "the flat timing check passed a garbled report"; exit 1; fi
 	grep -q "^FAIL func SS report: unparsed line: skew .* ps$$" $(MEASURE_FAULT)/timing_garbled.log
-	sed '/^tap u_engine_se /d' tests/cases/flat_report.txt > $(MEASURE_FAULT)/timing_no_tap/func_SS.txt
-	if RUN_STA=0 MODES=func CORNERS=SS PENDING=/dev/null WORK=$(MEASURE_FAULT)/timing_no_tap \
-	  scripts/flat_timing.sh > $(MEASURE_FAULT)/timing_no_tap.log; then \
-	  echo "the flat timing check passed a report without a tap"; exit 1; fi
+	sed -i '/^tap u_engine_se /d' $(MEASURE_FAULT)/timing_no_tap/func_SS.txt
+	if $(call flat_report,no_tap,/dev/null); then echo "the flat timing check passed a report without a tap"; exit 1; fi
 	grep -q "^FAIL func SS report: no tap of u_engine_se$$" $(MEASURE_FAULT)/timing_no_tap.log
-	sed -f tests/cases/wide_taps.sed tests/cases/flat_report.txt > $(MEASURE_FAULT)/timing_wide_taps/func_SS.txt
-	if RUN_STA=0 MODES=func CORNERS=SS PENDING=/dev/null WORK=$(MEASURE_FAULT)/timing_wide_taps \
-	  scripts/flat_timing.sh > $(MEASURE_FAULT)/timing_wide_taps.log; then \
-	  echo "the flat timing check passed a tap spread of 26 ps"; exit 1; fi
+	sed -i '/^Path Type: min$$/d' $(MEASURE_FAULT)/timing_no_paths/func_SS_paths.txt
+	if $(call flat_report,no_paths,/dev/null); then echo "the flat timing check passed a report without paths"; exit 1; fi
+	grep -q "^FAIL func SS report: .*func_SS_paths.txt lacks the worst setup or hold path$$" $(MEASURE_FAULT)/timing_no_paths.log
+	sed -i -f tests/cases/wide_taps.sed $(MEASURE_FAULT)/timing_wide_taps/func_SS.txt
+	if $(call flat_report,wide_taps,/dev/null); then echo "the flat timing check passed a tap spread of 26 ps"; exit 1; fi
 	grep -q "^FAIL func SS flat_tap_spread: taps within 26.0 ps" $(MEASURE_FAULT)/timing_wide_taps.log
-	RUN_STA=0 MODES=func CORNERS=SS PENDING=tests/cases/pending_taps WORK=$(MEASURE_FAULT)/timing_wide_taps \
-	  scripts/flat_timing.sh > $(MEASURE_FAULT)/timing_wide_taps_pending.log
+	$(call flat_report,wide_taps,tests/cases/pending_taps,_pending)
 	grep -q "^OPEN func SS flat_tap_spread: taps within 26.0 ps" $(MEASURE_FAULT)/timing_wide_taps_pending.log
+	sed -i -f tests/cases/optimistic_model.sed $(MEASURE_FAULT)/timing_optimistic_model/model_func_SS.txt
+	if $(call flat_report,optimistic_model,/dev/null); then \
+	  echo "the flat timing check passed an engine view 14 ps better than flat"; exit 1; fi
+	grep -q "^FAIL func SS model_edges: the engine view reads at most 14.0 ps better" $(MEASURE_FAULT)/timing_optimistic_model.log
 	if ENGINE_SPEF_FF=$(MEASURE_FAULT)/absent.spef MODES=func CORNERS=SS WORK=$(MEASURE_FAULT)/timing_absent \
 	  scripts/flat_timing.sh > $(MEASURE_FAULT)/timing_absent.log; then \
 	  echo "the flat timing check ran without an engine SPEF"; exit 1; fi

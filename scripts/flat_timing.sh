@@ -4,20 +4,26 @@ cd "$(dirname "$0")/.."
 
 work=${WORK:-build/checks/flat/timing}
 modes=${MODES:-func shift}
-corners=${CORNERS:-SS FF}
+corners=${CORNERS:-SS TT FF}
 pending=${PENDING:-signoff/pending}
 top_netlist=${TOP_NETLIST:-build/btag_top/views/btag_top.v}
 engine_netlist=${ENGINE_NETLIST:-build/cone_engine/views/cone_engine.v}
 top_spef_ss=${TOP_SPEF_SS:-build/btag_top/views/btag_top_ss.spef}
+top_spef_tt=${TOP_SPEF_TT:-build/btag_top/views/btag_top_tt.spef}
 top_spef_ff=${TOP_SPEF_FF:-build/btag_top/views/btag_top_ff.spef}
 engine_spef_ss=${ENGINE_SPEF_SS:-build/cone_engine/views/cone_engine_ss.spef}
+engine_spef_tt=${ENGINE_SPEF_TT:-build/cone_engine/views/cone_engine_tt.spef}
 engine_spef_ff=${ENGINE_SPEF_FF:-build/cone_engine/views/cone_engine_ff.spef}
+engine_views=${ENGINE_VIEWS:-build/cone_engine/views}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 run_sta=${RUN_STA:-1}
 sta_seconds=${STA_SECONDS:-1800}
 max_insertion=595
 max_skew=100
 max_tap_spread=20
+max_hold_buffers=10
+max_model_optimism=10
+sta_jobs=${STA_JOBS:-6}
 
 passed=0
 open=0
@@ -63,7 +69,8 @@ fi
 # One sta session per mode and corner, all at once on one thread each.
 if [ "$run_sta" = 1 ]; then
   missing=0
-  for file in "$top_netlist" "$engine_netlist" "$top_spef_ss" "$top_spef_ff" "$engine_spef_ss" "$engine_spef_ff" \
+  for file in "$top_netlist" "$engine_netlist" "$top_spef_ss" "$top_spef_tt" "$top_spef_ff" "$engine_spef_ss" \
+    "$engine_spef_tt" "$engine_spef_ff" "$engine_views"/cone_engine_{ss,tt,ff}.lib \
     constraints/btag_top.func.sdc constraints/btag_top.shift.sdc /opt/signoff/sdc.tcl; do
     if [ ! -s "$file" ]; then
       judge FAIL inputs "$file is missing or empty"
@@ -76,32 +83,39 @@ if [ "$run_sta" = 1 ]; then
   fi
   [ $missing = 0 ] || finish
 
+  # The flat run and the model run of each mode and corner, at most sta_jobs sessions at once.
   declare -A jobs=()
   for mode in $modes; do
     for corner in $corners; do
-      run=${mode}_$corner
-      rm -f "$work/$run.txt"
-      top_spef=$top_spef_ss
-      engine_spef=$engine_spef_ss
-      if [ "$corner" = FF ]; then
-        top_spef=$top_spef_ff
-        engine_spef=$engine_spef_ff
-      fi
-      MODE=$mode CORNER=$corner REPORT="$work/$run.txt" PLATFORM_DIR="$platform" \
-        TOP_NETLIST="$top_netlist" ENGINE_NETLIST="$engine_netlist" TOP_SPEF="$top_spef" ENGINE_SPEF="$engine_spef" \
-        timeout "$sta_seconds" sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$work/$run.log" 2>&1 &
-      jobs[$run]=$!
+      case $corner in
+        SS) top_spef=$top_spef_ss; engine_spef=$engine_spef_ss ;;
+        TT) top_spef=$top_spef_tt; engine_spef=$engine_spef_tt ;;
+        *) top_spef=$top_spef_ff; engine_spef=$engine_spef_ff ;;
+      esac
+      for kind in flat model; do
+        run=${mode}_$corner
+        [ $kind = model ] && run=model_$run
+        rm -f "$work/$run.txt" "$work/${run}_paths.txt"
+        while [ "$(jobs -rp | wc -l)" -ge "$sta_jobs" ]; do
+          sleep 5
+        done
+        KIND=$kind MODE=$mode CORNER=$corner REPORT="$work/$run.txt" PATHS="$work/${run}_paths.txt" \
+          PLATFORM_DIR="$platform" TOP_NETLIST="$top_netlist" ENGINE_NETLIST="$engine_netlist" \
+          ENGINE_LIBERTY="$engine_views/cone_engine_${corner,,}.lib" TOP_SPEF="$top_spef" ENGINE_SPEF="$engine_spef" \
+          timeout "$sta_seconds" sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$work/$run.log" 2>&1 &
+        jobs[$run]=$!
+      done
     done
   done
   for run in "${!jobs[@]}"; do
     wait "${jobs[$run]}"
     status=$?
     if [ $status = 124 ]; then
-      judge FAIL "${run/_/ } sta" "no end after $sta_seconds s, see $work/$run.log"
+      judge FAIL "${run//_/ } sta" "no end after $sta_seconds s, see $work/$run.log"
     elif [ $status != 0 ]; then
-      judge FAIL "${run/_/ } sta" "exit $status, see $work/$run.log"
+      judge FAIL "${run//_/ } sta" "exit $status, see $work/$run.log"
     elif grep -q '^Error' "$work/$run.log"; then
-      judge FAIL "${run/_/ } sta" "$(grep -m1 '^Error' "$work/$run.log")"
+      judge FAIL "${run//_/ } sta" "$(grep -m1 '^Error' "$work/$run.log")"
     fi
   done
 fi
@@ -117,9 +131,11 @@ for mode in $modes; do
       continue
     fi
 
+    start=$(cat "$work/summary.txt" 2> /dev/null | wc -l)
     declare -A figure=()
     declare -A tap=()
     declare -A edge=()
+    declare -A interface=()
     declare -A unannotated=()
     first=1
     while read -r line; do
@@ -137,8 +153,13 @@ for mode in $modes; do
         unannotated[${BASH_REMATCH[1]}]=${BASH_REMATCH[2]}
       elif [[ $line =~ ^tap\ ([A-Za-z0-9_]+)\ (-?[0-9]+\.[0-9])\ (.+)$ ]]; then
         tap[${BASH_REMATCH[1]}]="${BASH_REMATCH[2]} ${BASH_REMATCH[3]}"
-      elif [[ $line =~ ^edge_hold\ ([A-Za-z0-9_]+)\ (input|output)\ (-?[0-9]+\.[0-9])$ ]]; then
-        edge[${BASH_REMATCH[1]}.${BASH_REMATCH[2]}]=${BASH_REMATCH[3]}
+      elif [[ $line =~ ^hold_buffers\ ([0-9]+)\ ([0-9]+\.[0-9])\ ([0-9]+\.[0-9])\ ([0-9]+\.[0-9]+)$ ]]; then
+        figure[hold_buffers]="${BASH_REMATCH[1]} ${BASH_REMATCH[2]} ${BASH_REMATCH[3]}"
+        figure[hold_share]=${BASH_REMATCH[4]}
+      elif [[ $line =~ ^edge_(hold|setup)\ ([A-Za-z0-9_]+)\ (input|output)\ (-?[0-9]+\.[0-9])$ ]]; then
+        edge[${BASH_REMATCH[2]}.${BASH_REMATCH[3]}.${BASH_REMATCH[1]}]=${BASH_REMATCH[4]}
+      elif [[ $line =~ ^interface\ ([A-Za-z0-9_]+)\ (bc|seed|score|cfg|rst|scan)\ (-?[0-9]+\.[0-9]|none)\ (-?[0-9]+\.[0-9]|none)$ ]]; then
+        interface[${BASH_REMATCH[1]}.${BASH_REMATCH[2]}]="${BASH_REMATCH[3]} ${BASH_REMATCH[4]}"
       elif [ "$line" = end ]; then
         figure[end]=1
       else
@@ -146,8 +167,8 @@ for mode in $modes; do
       fi
     done < "$file"
 
-    required="engines registers unclocked hold_wns hold_tns insertion_max insertion_min skew tap_spread end"
-    [ "$corner" = SS ] && required="setup_wns setup_tns $required"
+    required="engines registers unclocked setup_wns setup_tns hold_wns hold_tns insertion_max insertion_min skew"
+    required="$required tap_spread hold_buffers end"
     complete=1
     for key in $required; do
       if [ -z "${figure[$key]:-}" ]; then
@@ -156,7 +177,7 @@ for mode in $modes; do
       fi
     done
     if [ $complete = 0 ]; then
-      unset figure tap edge unannotated
+      unset figure tap edge interface unannotated
       continue
     fi
 
@@ -169,7 +190,13 @@ for mode in $modes; do
     for engine in $copies; do
       [ -n "${tap[$engine]:-}" ] || judge FAIL "$name report" "no tap of $engine"
       for direction in input output; do
-        [ -n "${edge[$engine.$direction]:-}" ] || judge FAIL "$name report" "no edge hold for the ${direction}s of $engine"
+        for check in setup hold; do
+          [ -n "${edge[$engine.$direction.$check]:-}" ] \
+            || judge FAIL "$name report" "no edge $check for the ${direction}s of $engine"
+        done
+      done
+      for group in bc seed score cfg rst scan; do
+        [ -n "${interface[$engine.$group]:-}" ] || judge FAIL "$name report" "no figures for ${group}_* of $engine"
       done
       [ -n "${unannotated[$engine]:-}" ] || judge FAIL "$name report" "no annotation count for $engine"
     done
@@ -191,10 +218,8 @@ for mode in $modes; do
       fi
     done
 
-    if [ "$corner" = SS ]; then
-      target flat_setup "$name" "$(compare "${figure[setup_wns]}" '>=' 0)" \
-        "setup WNS ${figure[setup_wns]} ps, TNS ${figure[setup_tns]} ps"
-    fi
+    target flat_setup "$name" "$(compare "${figure[setup_wns]}" '>=' 0)" \
+      "setup WNS ${figure[setup_wns]} ps, TNS ${figure[setup_tns]} ps"
     target flat_hold "$name" "$(compare "${figure[hold_wns]}" '>=' 0)" \
       "hold WNS ${figure[hold_wns]} ps, TNS ${figure[hold_tns]} ps"
     target flat_insertion "$name" "$(compare "${figure[insertion_max]}" '<=' $max_insertion)" \
@@ -209,7 +234,7 @@ for mode in $modes; do
     done
     spread=$(for engine in "${!tap[@]}"; do echo "${tap[$engine]%% *}"; done \
       | awk 'NR == 1 || $1 < low { low = $1 } NR == 1 || $1 > high { high = $1 } END { printf "%.1f", high - low }')
-    if [ "$(compare "$spread" '==' "${figure[tap_spread]}")" != 1 ]; then
+    if [ "$(awk -v a="$spread" -v b="${figure[tap_spread]}" 'BEGIN { print (a - b < 0.15 && b - a < 0.15) }')" != 1 ]; then
       judge FAIL "$name report" "tap_spread ${figure[tap_spread]} ps, but the taps spread over $spread ps"
     fi
     target flat_tap_spread "$name" "$(compare "${figure[tap_spread]}" '<=' $max_tap_spread)" \
@@ -218,7 +243,7 @@ for mode in $modes; do
       worst=""
       text=""
       for direction in input output; do
-        slack=${edge[$engine.$direction]:-}
+        slack=${edge[$engine.$direction.hold]:-}
         [ -n "$slack" ] || continue
         text="$text, ${direction}s $slack ps"
         if [ -z "$worst" ] || [ "$(compare "$slack" '<' "$worst")" = 1 ]; then
@@ -228,7 +253,95 @@ for mode in $modes; do
       [ -n "$worst" ] || continue
       target flat_edge_hold "$name" "$(compare "$worst" '>=' 0)" "hold across the $engine edge${text}"
     done
-    unset figure tap edge unannotated
+    paths=$work/${run}_paths.txt
+    if ! grep -q '^Path Type: max$' "$paths" 2> /dev/null || ! grep -q '^Path Type: min$' "$paths"; then
+      judge FAIL "$name report" "$paths lacks the worst setup or hold path"
+    fi
+    read -r count area total <<< "${figure[hold_buffers]}"
+    target flat_hold_buffers "$name" "$(compare "${figure[hold_share]}" '<' $max_hold_buffers)" \
+      "$count hold buffers, $area of $total um2 (${figure[hold_share]}%), limit $max_hold_buffers%"
+
+    # Every interface of every copy must be timed, and the scan ports in the shift mode only.
+    untimed=""
+    for key in "${!interface[@]}"; do
+      group=${key#*.}
+      if [[ ${interface[$key]} == *none* ]] && { [ "$group" != scan ] || [ "$mode" = shift ]; }; then
+        untimed="$untimed ${key/./\/}_*"
+      fi
+    done
+    if [ -z "$untimed" ]; then
+      judge PASS "$name interfaces" "setup and hold read at every engine interface"
+    else
+      judge FAIL "$name interfaces" "no timed path at$untimed"
+    fi
+
+    # MODEL AGAINST FLAT
+    # The top's flow times the engine by its Liberty view. Where that view reads an engine edge
+    # better than flat timing does by more than the limit, the top's repair would leave a miss.
+    model=$work/model_$run.txt
+    if [ ! -f "$model" ]; then
+      judge FAIL "$name model" "$model is missing"
+    else
+      declare -A view=()
+      complete=0
+      while read -r line; do
+        if [[ $line =~ ^model_interface\ ([A-Za-z0-9_]+)\ (bc|seed|score|cfg|rst|scan)\ (-?[0-9]+\.[0-9]|none)\ (-?[0-9]+\.[0-9]|none)$ ]]; then
+          view[${BASH_REMATCH[1]}.${BASH_REMATCH[2]}]="${BASH_REMATCH[3]} ${BASH_REMATCH[4]}"
+        elif [[ $line =~ ^(flat_timing\ $mode\ $corner|engines\ [0-9]+|unannotated\ [A-Za-z0-9_]+\ 0)$ ]]; then
+          :
+        elif [[ $line =~ ^(setup_wns|setup_tns|hold_wns|hold_tns)\ (-?[0-9]+\.[0-9])$ ]]; then
+          view[${BASH_REMATCH[1]}]=${BASH_REMATCH[2]}
+        elif [ "$line" = end ]; then
+          complete=1
+        else
+          judge FAIL "$name model" "unparsed line: $line"
+        fi
+      done < "$model"
+      [ $complete = 1 ] || judge FAIL "$name model" "$model has no end"
+      worst=""
+      text=""
+      for engine in $copies; do
+        for group in bc seed score cfg rst scan; do
+          key=$engine.$group
+          if [ -z "${view[$key]:-}" ]; then
+            judge FAIL "$name model" "no figures for ${group}_* of $engine"
+            continue
+          fi
+          [ -n "${interface[$key]:-}" ] || continue
+          read -r model_setup model_hold <<< "${view[$key]}"
+          read -r flat_setup flat_hold <<< "${interface[$key]}"
+          for check in setup hold; do
+            if [ $check = setup ]; then a=$model_setup; b=$flat_setup; else a=$model_hold; b=$flat_hold; fi
+            if [ "$a" = none ] || [ "$b" = none ]; then
+              [ "$a" = "$b" ] || judge FAIL "$name model" "$check at ${group}_* of $engine: $a ps in the model, $b ps flat"
+              continue
+            fi
+            difference=$(awk -v a="$a" -v b="$b" 'BEGIN { printf "%.1f", a - b }')
+            if [ -z "$worst" ] || [ "$(compare "$difference" '>' "$worst")" = 1 ]; then
+              worst=$difference
+              text="$check at ${group}_* of $engine, $a ps in the model and $b ps flat"
+            fi
+          done
+        done
+      done
+      if [ -n "$worst" ]; then
+        target model_edges "$name" "$(compare "$worst" '<=' $max_model_optimism)" \
+          "the engine view reads at most $worst ps better than flat timing ($text), limit $max_model_optimism ps"
+      fi
+      unset view
+    fi
+
+    # One report a mode and corner, with its judgements, figures and worst paths
+    {
+      echo "FLAT TIMING $mode $corner"
+      echo
+      tail -n +$((start + 1)) "$work/summary.txt"
+      echo
+      cat "$file"
+      echo
+      cat "$paths" 2> /dev/null
+    } > "$work/$run.rpt"
+    unset figure tap edge interface unannotated
   done
 done
 

@@ -34,8 +34,15 @@ foreach vt {L R SL} {
 foreach macro {fakeram_256x64 fakeram7_64x28 fakeram7_64x256} {
   read_liberty $libs/$macro.lib
 }
+# The model run reads the engine's Liberty view in place of its netlist and parasitics, as the
+# top's own flow does, so that its figures at the engine edges can be set against the flat ones.
+set model [expr {$::env(KIND) eq "model"}]
+if {$model} {
+  read_liberty $::env(ENGINE_LIBERTY)
+} else {
+  read_verilog $::env(ENGINE_NETLIST)
+}
 read_verilog $::env(TOP_NETLIST)
-read_verilog $::env(ENGINE_NETLIST)
 link_design btag_top
 
 set engines {}
@@ -49,8 +56,10 @@ puts $report "engines [llength $engines]"
 # Every engine copy takes the engine's own SPEF under its instance path. Nets that cross an
 # engine edge are split at the engine pin between the top SPEF and the engine SPEF.
 read_spef $::env(TOP_SPEF)
-foreach engine $engines {
-  read_spef -path $engine $::env(ENGINE_SPEF)
+if {!$model} {
+  foreach engine $engines {
+    read_spef -path $engine $::env(ENGINE_SPEF)
+  }
 }
 
 # Count the unannotated drivers per engine copy and in the rest of the top. Outputs that drive
@@ -97,12 +106,79 @@ set ::clock_tree_built 1
 read_sdc constraints/btag_top.$mode.sdc
 
 # SLACK
-if {$corner eq "SS"} {
-  puts $report [format "setup_wns %.1f" [worst_slack -max]]
-  puts $report [format "setup_tns %.1f" [total_negative_slack -max]]
-}
+puts $report [format "setup_wns %.1f" [worst_slack -max]]
+puts $report [format "setup_tns %.1f" [total_negative_slack -max]]
 puts $report [format "hold_wns %.1f" [worst_slack -min]]
 puts $report [format "hold_tns %.1f" [total_negative_slack -min]]
+
+# Worst slack of the paths through a set of pins, or none.
+proc worst_through {pins delay} {
+  set worst none
+  foreach path [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq "none"} {
+    return none
+  }
+  return [format %.1f $worst]
+}
+
+# ENGINE EDGES IN THE MODEL
+# An engine input pin ends a path of the model, so those paths are found by -to.
+if {$model} {
+  foreach engine $engines {
+    foreach interface {bc seed score cfg rst scan} {
+      set inputs [get_pins -quiet -filter "direction==input" $engine/${interface}_*]
+      set outputs [get_pins -quiet -filter "direction==output" $engine/${interface}_*]
+      set figures {}
+      foreach delay {max min} {
+        set worst none
+        if {[llength $inputs]} {
+          foreach path [find_timing_paths -path_delay $delay -to $inputs -group_path_count 1 -endpoint_path_count 1] {
+            set worst [format %.1f [get_property $path slack]]
+          }
+        }
+        if {[llength $outputs]} {
+          set through [worst_through $outputs $delay]
+          if {$worst eq "none" || ($through ne "none" && $through < $worst)} {
+            set worst $through
+          }
+        }
+        lappend figures $worst
+      }
+      puts $report "model_interface $engine $interface [join $figures]"
+    }
+  }
+  puts $report end
+  close $report
+  exit
+}
+
+# WORST PATHS
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(PATHS)
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $::env(PATHS)
+
+# HOLD BUFFERS
+# The hold repair names its buffers hold*, in the top and inside each engine copy.
+set area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach cell [get_cells -hierarchical *] {
+  set library_cell [get_lib_cells -quiet -of_objects $cell]
+  if {$library_cell eq "" || [get_property $cell is_hierarchical]} {
+    continue
+  }
+  set cell_area [get_property $library_cell area]
+  set area [expr {$area + $cell_area}]
+  if {[string match hold* [get_property $cell name]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $cell_area}]
+  }
+}
+puts $report [format "hold_buffers %d %.1f %.1f %.2f" $hold_count $hold_area $area [expr {100.0 * $hold_area / $area}]]
 
 # CLOCK ARRIVAL AT THE REGISTERS
 # Late arrival of the rising edge from the clk port, with the SDC's derates. Clock gates are
@@ -157,21 +233,20 @@ foreach engine $engines {
 set taps [lsort -real $taps]
 puts $report [format "tap_spread %.1f" [expr {[lindex $taps end] - [lindex $taps 0]}]]
 
-# HOLD ACROSS THE ENGINE EDGES
+# ENGINE EDGES
 foreach engine $engines {
   foreach direction {input output} {
     set pins [get_pins -filter "direction==$direction && name!=clk" $engine/*]
-    set worst ""
-    foreach path [find_timing_paths -path_delay min -through $pins -group_path_count 1 -endpoint_path_count 1] {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    if {$worst eq ""} {
+    set hold [worst_through $pins min]
+    if {$hold eq "none"} {
       error "no timed hold path through the $direction pins of $engine"
     }
-    puts $report [format "edge_hold %s %s %.1f" $engine $direction $worst]
+    puts $report "edge_hold $engine $direction $hold"
+    puts $report "edge_setup $engine $direction [worst_through $pins max]"
+  }
+  foreach interface {bc seed score cfg rst scan} {
+    set pins [get_pins -filter "name!=clk" $engine/${interface}_*]
+    puts $report "interface $engine $interface [worst_through $pins max] [worst_through $pins min]"
   }
 }
 
