@@ -2,18 +2,28 @@ ENGINE_BUILD ?= build/cone_engine
 ENGINE_LEF ?= $(ENGINE_BUILD)/views/cone_engine.lef
 ENGINE_GDS ?= $(ENGINE_BUILD)/final.gds
 ENGINE_ODB ?= $(ENGINE_BUILD)/final.odb
+TOP_LEF ?= $(TOP_BUILD)/views/btag_top.lef
+TOP_GDS ?= $(TOP_BUILD)/final.gds
+TOP_ODB ?= $(TOP_BUILD)/final.odb
 ABSTRACT := build/checks/abstract
 ABSTRACT_FAULT := $(ABSTRACT)/fault
+ABSTRACT_TOP := build/checks/abstract_top
+ABSTRACT_TOP_FAULT := $(ABSTRACT_TOP)/fault
 FAULT_REMOVED_PIN ?= seed_valid
 FAULT_MOVED_PIN ?= score_valid
-abstract_check = ENGINE_LEF=$(1) ENGINE_GDS=$(2) ENGINE_ODB=$(ENGINE_ODB) WORK=$(3) \
+FAULT_REMOVED_TOP_PIN ?= clu_in_data[0]
+# The top obstructs every layer, because it routes up to M7 and its mesh reaches M9.
+ABSTRACT_TOP_ENV = ABSTRACT_CELL=btag_top ABSTRACT_ODB=$(TOP_ODB) \
+  OBSTRUCTED_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9" EMPTY_LAYERS=""
+ABSTRACT_TOP_SECONDS := 3600
+abstract_check = ABSTRACT_LEF=$(1) ABSTRACT_GDS=$(2) ABSTRACT_ODB=$(ENGINE_ODB) WORK=$(3) \
   $(or $(PYTHON_EXE),python3) scripts/abstract_check.py > $(3).log 2>&1
 
-.PHONY: check-abstract check-abstract-fault
+.PHONY: check-abstract check-abstract-fault check-abstract-top check-abstract-top-fault
 
 # ENGINE ABSTRACT
 check-abstract: $(ENGINE_LEF) $(ENGINE_GDS) $(ENGINE_ODB)
-	ENGINE_LEF=$(ENGINE_LEF) ENGINE_GDS=$(ENGINE_GDS) ENGINE_ODB=$(ENGINE_ODB) WORK=$(ABSTRACT) \
+	ABSTRACT_LEF=$(ENGINE_LEF) ABSTRACT_GDS=$(ENGINE_GDS) ABSTRACT_ODB=$(ENGINE_ODB) WORK=$(ABSTRACT) \
 	  $(or $(PYTHON_EXE),python3) scripts/abstract_check.py
 
 # The check must reject a LEF without one signal pin, without its M5 obstruction, with a pin one
@@ -54,3 +64,28 @@ check-abstract-fault: $(ENGINE_LEF) $(ENGINE_GDS) $(ENGINE_ODB)
 	  echo "the abstract check ran without a GDS"; exit 1; fi
 	grep -q "^FAIL inputs: $(ABSTRACT_FAULT)/absent.gds is missing or empty$$" $(ABSTRACT_FAULT)/absent.log
 	echo "the abstract check rejects every bad input"
+
+# TOP ABSTRACT
+# The top GDS holds four engines, so the check gets a time limit and its seconds and peak memory
+# by part are printed after it.
+check-abstract-top: $(TOP_LEF) $(TOP_GDS) $(TOP_ODB)
+	rm -f $(ABSTRACT_TOP)/summary.txt $(ABSTRACT_TOP)/times.txt
+	status=0; \
+	$(ABSTRACT_TOP_ENV) ABSTRACT_LEF=$(TOP_LEF) ABSTRACT_GDS=$(TOP_GDS) WORK=$(ABSTRACT_TOP) \
+	  timeout $(ABSTRACT_TOP_SECONDS) $(or $(PYTHON_EXE),python3) scripts/abstract_check.py || status=$$?; \
+	[ $$status -ne 124 ] || echo "FAIL abstract: no end after $(ABSTRACT_TOP_SECONDS) s"; \
+	cat $(ABSTRACT_TOP)/times.txt || status=1; \
+	exit $$status
+
+# The top's LEF without one cluster-bus input must fail on that pin alone. The clean check runs
+# first, so that the rejection is the fault's own.
+check-abstract-top-fault: check-abstract-top
+	rm -rf $(ABSTRACT_TOP_FAULT)
+	mkdir -p $(ABSTRACT_TOP_FAULT)
+	awk -v pin='$(FAULT_REMOVED_TOP_PIN)' -f tests/cases/drop_pin.awk $(TOP_LEF) > $(ABSTRACT_TOP_FAULT)/no_pin.lef
+	if $(ABSTRACT_TOP_ENV) ABSTRACT_LEF=$(ABSTRACT_TOP_FAULT)/no_pin.lef ABSTRACT_GDS=$(TOP_GDS) WORK=$(ABSTRACT_TOP_FAULT)/no_pin \
+	  timeout $(ABSTRACT_TOP_SECONDS) $(or $(PYTHON_EXE),python3) scripts/abstract_check.py > $(ABSTRACT_TOP_FAULT)/no_pin.log 2>&1; then \
+	  echo "the abstract check passed a top LEF without $(FAULT_REMOVED_TOP_PIN)"; exit 1; fi
+	grep -qxF "FAIL pins: terminal $(FAULT_REMOVED_TOP_PIN) has no LEF pin" $(ABSTRACT_TOP_FAULT)/no_pin.log
+	grep -qxF "FAIL abstract: 1 failure" $(ABSTRACT_TOP_FAULT)/no_pin.log
+	echo "the abstract check rejects a top LEF without $(FAULT_REMOVED_TOP_PIN)"

@@ -1,28 +1,33 @@
 import json
 import os
 import re
+import resource
 import subprocess
 import sys
+import time
 import traceback
 
 import klayout.db as db
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-lef_path = os.environ.get("ENGINE_LEF", "build/cone_engine/views/cone_engine.lef")
-gds_path = os.environ.get("ENGINE_GDS", "build/cone_engine/final.gds")
-odb_path = os.environ.get("ENGINE_ODB", "build/cone_engine/final.odb")
+cell_name = os.environ.get("ABSTRACT_CELL", "cone_engine")
+lef_path = os.environ.get("ABSTRACT_LEF", "build/%s/views/%s.lef" % (cell_name, cell_name))
+gds_path = os.environ.get("ABSTRACT_GDS", "build/%s/final.gds" % cell_name)
+odb_path = os.environ.get("ABSTRACT_ODB", "build/%s/final.odb" % cell_name)
 work = os.environ.get("WORK", "build/checks/abstract")
 platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
 layer_map_path = os.environ.get("LAYER_MAP", os.path.join(platform, "KLayout/asap7.lyt"))
 openroad_seconds = 600
 
-OBSTRUCTED = ["M1", "M2", "M3", "M4", "M5"]
-UPPER = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+OBSTRUCTED = os.environ.get("OBSTRUCTED_LAYERS", "M1 M2 M3 M4 M5").split()
+UPPER = os.environ.get("EMPTY_LAYERS", "M6 M7 M8 M9 V5 V6 V7 V8").split()
 TOLERANCE_NM = 1.0
 LISTED = 20
 
 failures = {}
 summary = []
+begun = started = time.monotonic()
+times = []
 
 
 def counted(count, word):
@@ -40,7 +45,20 @@ def fail(key, text):
         say("FAIL %s: %s" % (key, text))
 
 
+# Seconds and peak memory of each part go to their own file, so the summary stays the same
+# from run to run.
+def lap(part, since=None):
+    global started
+    now = time.monotonic()
+    peak = max(resource.getrusage(who).ru_maxrss for who in (resource.RUSAGE_SELF, resource.RUSAGE_CHILDREN)) / 1024.0
+    times.append("%-14s %7.1f s, peak %6.0f MB" % (part, now - (since or started), peak))
+    started = now
+
+
 def finish():
+    lap("total", begun)
+    with open(os.path.join(work, "times.txt"), "w") as output:
+        output.write("\n".join(times) + "\n")
     for key, count in failures.items():
         if count > LISTED:
             say("FAIL %s: %d more not listed" % (key, count - LISTED))
@@ -279,6 +297,9 @@ def main():
     if macro["size"] is None:
         fail("lef", "MACRO %s has no SIZE" % macro["name"])
         finish()
+    if macro["name"] != cell_name:
+        fail("names", "LEF macro %s, expected %s" % (macro["name"], cell_name))
+    lap("lef")
 
     # DATABASE
     dump_path = os.path.join(work, "database.json")
@@ -296,6 +317,7 @@ def main():
         finish()
     with open(dump_path) as text:
         database = json.load(text)
+    lap("database")
 
     # GDS
     layout = db.Layout()
@@ -306,6 +328,7 @@ def main():
         fail("gds", "%s has %d top cells" % (gds_path, len(tops)))
         finish()
     top = tops[0]
+    lap("gds read")
     scale = 1.0 / database["dbu_per_micron"] / dbu
     die = [value / database["dbu_per_micron"] for value in database["die"]]
     for name, owner in ((top.name, "GDS top cell"), (database["block"], "database block")):
@@ -367,6 +390,7 @@ def main():
         say("pins: %s %s" % (kind, ", ".join(counts) or "none"))
     say("pins: %d in the LEF, %d terminals in the database, %d LEF shapes against %d database boxes"
         % (len(pins), len(terminals), lef_shapes, database_boxes))
+    lap("pins")
 
     # GDS METAL
     def gds_region(name):
@@ -376,31 +400,31 @@ def main():
             region.insert(top.begin_shapes_rec(index))
         return region.merged()
 
-    drawn = {}
-    metal = {}
-    for name in OBSTRUCTED:
-        drawn[name] = gds_region(name)
-        metal[name] = (drawn[name] + gds_region(name + ".PIN")).merged()
-
-    # PINS AGAINST THE GDS
-    pin_layers = sorted({layer for _, layer in pin_regions})
-    for layer in pin_layers:
-        if layer not in metal:
-            fail("gds", "pins on %s, a layer outside %s" % (layer, layer_list(OBSTRUCTED)))
     # A terminal whose net reaches no cell (reserved input bits) has no wire, so its pin is a pin
     # shape alone. It is listed, and only a connected pin must have drawn metal under it.
-    # Metal is cut to the pins of its layer first, because the pin by pin steps are slow on a
-    # whole layer.
+    # Metal is cut to the pins of its layer here, because the pin by pin steps are slow on a
+    # whole layer, and the drawn metal alone is not kept, to save memory on the top.
+    pin_layers = sorted({layer for _, layer in pin_regions})
+    metal = {}
     metal_at_pins = {}
     drawn_at_pins = {}
-    for layer in pin_layers:
-        if layer in metal:
+    for layer in OBSTRUCTED:
+        drawn = gds_region(layer)
+        metal[layer] = (drawn + gds_region(layer + ".PIN")).merged()
+        if layer in pin_layers:
             pinned = db.Region()
             for (_, pin_layer), region in pin_regions.items():
                 if pin_layer == layer:
                     pinned.insert(region)
             metal_at_pins[layer] = metal[layer] & pinned
-            drawn_at_pins[layer] = drawn[layer] & pinned
+            drawn_at_pins[layer] = drawn & pinned
+        del drawn
+    lap("gds metal")
+
+    # PINS AGAINST THE GDS
+    for layer in pin_layers:
+        if layer not in metal:
+            fail("gds", "pins on %s, a layer outside %s" % (layer, layer_list(OBSTRUCTED)))
     for kind in ("signal", "supply"):
         total = 0.0
         on_drawn = 0.0
@@ -429,10 +453,11 @@ def main():
         if unconnected:
             say("gds: %s with no cell in the block, pin shape only: %s"
                 % (counted(len(unconnected), kind + " pin"), " ".join(unconnected)))
+    lap("gds pins")
 
     # MACROS WITHOUT LAYOUT
     # The SRAM cells are empty in the GDS, so their LEF shapes from the database stand in for
-    # their metal. A macro cell that has shapes in the GDS is taken from the GDS alone.
+    # their metal. A macro cell that has shapes in the GDS is taken from the GDS.
     empty = {}
     for instance in database["macros"]:
         cell = layout.cell(instance["master"])
@@ -450,6 +475,39 @@ def main():
             if layer not in OBSTRUCTED:
                 fail("upper layers", "%s has LEF shapes on %s" % (master, layer))
 
+    # MACROS WITH LAYOUT
+    # A block merged with its own GDS (the engine in the top) can hold empty cells of its own
+    # (its SRAMs), which no database of this level places. Its LEF shapes must then lie within
+    # the OBS and pins, because the block's own check holds those shapes over its empty cells.
+    drawn_macros = {}
+    abstracts = {}
+    for instance in database["macros"]:
+        if instance["master"] in empty:
+            continue
+        drawn_macros.setdefault(instance["master"], []).append(instance)
+        for shape in instance["shapes"]:
+            abstracts.setdefault(shape[0], db.Region()).insert(db.Box(*[round(value * scale) for value in shape[1:]]))
+    inside = set()
+    for master in drawn_macros:
+        index = layout.cell(master).cell_index()
+        inside |= {index} | set(layout.cell(master).called_cells())
+    for cell in layout.each_cell():
+        if not cell.is_empty() or cell.is_top() or cell.name in empty:
+            continue
+        if set(cell.each_parent_cell()) <= inside:
+            say("macros: %s has no layout in the GDS and lies only within %s, whose LEF shapes stand in"
+                % (cell.name, " ".join(sorted(drawn_macros))))
+        else:
+            fail("gds", "%s has no layout in the GDS and is no block of the database" % cell.name)
+    for master, instances in sorted(drawn_macros.items()):
+        found = sorted({shape[0] for instance in instances for shape in instance["shapes"]})
+        say("macros: %s has layout in the GDS, and the LEF shapes of its %s (%s) must lie within OBS and pins"
+            % (master, counted(len(instances), "instance"), layer_list(found)))
+        for layer in found:
+            if layer not in OBSTRUCTED:
+                fail("upper layers", "%s has LEF shapes on %s" % (master, layer))
+    lap("macros")
+
     # OBSTRUCTION
     obstruction = macro["obstruction"]
     say("obstruction: layers %s" % layer_list(obstruction))
@@ -461,13 +519,24 @@ def main():
         for (_, pin_layer), region in pin_regions.items():
             if pin_layer == layer:
                 pinned.insert(region)
-        uncovered = metal[layer].merged() - pinned - blocked
+        merged = metal.pop(layer).merged()
+        uncovered = merged - pinned - blocked
         say("obstruction: %s %.1f um2 (%.1f%% of the die), metal %.1f um2, of which %.4f um2 outside OBS and pins"
             % (layer, area(blocked, dbu), 100.0 * area(blocked, dbu) / width / height,
-               area(metal[layer].merged(), dbu), area(uncovered, dbu)))
+               area(merged, dbu), area(uncovered, dbu)))
+        del merged
         if not uncovered.is_empty():
             fail("obstruction", "%s has %.4f um2 of GDS metal outside OBS and the pins, %d pieces within %s"
                  % (layer, area(uncovered, dbu), uncovered.count(), where(uncovered, dbu)))
+        if layer in abstracts:
+            shapes = abstracts[layer].merged()
+            open_block = shapes - pinned - blocked
+            say("obstruction: %s LEF shapes of %s %.1f um2, of which %.4f um2 outside OBS and pins"
+                % (layer, " ".join(sorted(drawn_macros)), area(shapes, dbu), area(open_block, dbu)))
+            if not open_block.is_empty():
+                fail("obstruction", "%s has %.4f um2 of LEF shapes of %s outside OBS and the pins, within %s"
+                     % (layer, area(open_block, dbu), " ".join(sorted(drawn_macros)), where(open_block, dbu)))
+    lap("obstruction")
 
     # UPPER LAYERS
     counts = {}
@@ -480,7 +549,11 @@ def main():
                     count += 1
                     shapes.next()
         counts[name] = count
-    say("upper layers: %s shapes in the GDS hierarchy" % ", ".join("%s %d" % (name, counts[name]) for name in UPPER))
+    if UPPER:
+        say("upper layers: %s shapes in the GDS hierarchy" % ", ".join("%s %d" % (name, counts[name]) for name in UPPER))
+    else:
+        say("upper layers: none to check at this level")
+    lap("upper layers")
     for name in UPPER:
         if counts[name]:
             fail("upper layers", "%s holds %s in the GDS" % (name, counted(counts[name], "shape")))
