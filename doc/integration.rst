@@ -36,3 +36,81 @@ Test
 - ``scan_en`` is held at 0 in functional mode.
   The block has S = 123 scan chains: 96 through the four engines, 26 in the spine on ``clk`` and one on ``ctl_clk``.
 - The scan flops have only an inverted output, so data inverts at every flop of a chain.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of both levels from their final databases into ``build/handoff/cone_engine/`` and ``build/handoff/btag_top/``.
+None of them is kept in the repository, so every file below is rebuilt from the sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - level
+     - corner or mode
+     - written by
+     - how it was checked
+   * - ``cone_engine.gds``
+     - engine
+     -
+     - ``make engine-final``
+     - DRC and LVS of the engine's sign-off run, and again inside the merged top
+   * - ``cone_engine.lef``
+     - engine, one abstract for the R0 and MY copies
+     -
+     - ``make engine-final`` (``views.tcl``)
+     - ``make check-abstract`` against the engine's GDS and final database
+   * - ``cone_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - engine
+     - SS, TT, FF, one OpenROAD session each
+     - ``make engine-final`` (``views.tcl``)
+     - the top timed with these views against flat timing with both SPEFs (``model_edges`` in ``make flat-timing``)
+   * - ``cone_engine.v``
+     - engine
+     -
+     - ``make engine-final``
+     - read by flat timing; the engine's sign-off run checks the final database that it is written from (equivalence, gate-level simulation)
+   * - ``cone_engine_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - engine
+     - SS, TT, FF
+     - ``make engine-final``
+     - flat timing, which fails on any driven net of an engine copy without parasitics
+   * - ``cone_engine.func.sdc``, ``cone_engine.shift.sdc``
+     - engine
+     - func, shift
+     - the sources in ``constraints/``
+     - read by the engine's sign-off run in its two modes
+   * - ``btag_top.gds``
+     - top, with the engine's GDS merged
+     -
+     - ``make top-final``
+     - DRC and LVS of the top's sign-off run
+   * - ``btag_top.lef``
+     - top
+     -
+     - ``make top-final`` (``views.tcl``)
+     - not checked on its own
+   * - ``btag_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - top, with the engine views inside
+     - SS, TT, FF, one OpenROAD session each
+     - ``make top-final`` (``views.tcl``)
+     - not checked on their own
+   * - ``btag_top.v``
+     - top
+     -
+     - ``make top-final``
+     - read by flat timing; the top's sign-off run checks the final database that it is written from
+   * - ``btag_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - top
+     - SS, TT, FF
+     - ``make top-final``
+     - flat timing, which fails on any driven net of the top without parasitics
+   * - ``btag_top.func.sdc``, ``btag_top.shift.sdc``
+     - top
+     - func, shift
+     - the sources in ``constraints/``
+     - read by the top's sign-off run in its two modes
+
+The Liberty views are written from a copy of the func SDC without its driving cells, because ``write_timing_model`` would count the clock port's driver into every arc.
+Uncertainty and derates are taken out of that copy, since the level above applies its own.

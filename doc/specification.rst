@@ -908,6 +908,45 @@ The placed engine needs about 55 ps from an input pin to its register at SS.
 An early output delay of -20 ps asks the engine to hold its output for 20 ps after the edge (28 ps with the hold uncertainty), and its clock to ``QN`` and port buffer at FF give about 40 ps.
 The SDC drives every input, the clock tap included, with ``BUFx4_ASAP7_75t_L`` and loads every output with 3.5 fF, the buffer and the register input of the spine beside the engine.
 
+The budgets are the same in both modes, since the shift mode only lengthens the period to 10 ns and holds ``scan_en`` at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - func, late and early
+     - shift, late and early
+   * - broadcast
+     - ``bc_valid``, ``bc_last``, ``bc_data`` in, ``bc_ready`` out
+     - in 150 and 10 ps, out 150 and -20 ps
+     - the same, at 10 ns
+   * - seed
+     - ``seed_valid``, ``seed_data`` in
+     - 150 and 10 ps
+     - the same
+   * - score
+     - ``score_valid``, ``score_data`` out
+     - 150 and -20 ps
+     - the same
+   * - configuration
+     - ``cfg_valid``, ``cfg_addr``, ``cfg_data`` in
+     - 150 and 10 ps
+     - the same
+   * - reset
+     - ``rst_n`` in
+     - 150 and 10 ps
+     - the same
+   * - scan
+     - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - in 150 and 10 ps, out 150 and -20 ps, with ``scan_en`` held at 0
+     - the same, with ``scan_en`` held at 1
+
+The table below gives the slack at each interface of the four copies in flat timing, the worst path through the interface's pins with both levels' parasitics, in ps.
+The north-west and south-west copies are placed R0 and the east copies MY.
+
+.. include:: engine_edges.rst
+
 Flow
 ~~~~
 
@@ -1398,7 +1437,7 @@ ECO on the routed top
 
 - slew repair of what the extraction shows beyond the estimate, with repeaters of ``BUFx4`` and larger, since a repeater beside an engine lands at the nearest free row;
 - setup repair with 5 ps of margin and hold repair with 15 ps (at most 10% new buffers), because flat timing reads the top's hold up to 8 ps worse than the top alone;
-- every signal wire removed and the block routed again from its guides, as in the engine's ECO, with the straight guides of the cluster bus and the H-tree set again;
+- the wires taken off the nets whose pins changed or whose cells were moved or resized, and those nets routed again, with the straight guides of the cluster bus and the H-tree set again, while every other net keeps the route that the repair timed. In the sixth call of run r14 the ECO routed every net again, as the engine's ECO does, and a scan hop that it had not touched came back from 13.1 to 8.0 fF, so hold at TT fell from the repair's 15.0 ps to 4.2 ps;
 - the routed result extracted once more (``eco_final.spef``) and timed one corner a session by ``flow/btag_top/eco_check.tcl``, which stops the flow when setup or hold at a corner reads more than 4 ps worse than the repair's own figure there (``reports/eco_repair.txt``). On the routed top of run r13 the check read hold -6.4 ps at FF, as sign-off did, and stopped.
 
 Clock tree
@@ -1452,7 +1491,64 @@ Every stage of the H-tree is a ``BUFx12f_ASAP7_75t_L``, placed by the script at 
 A stage that would fall into a macro or its margin moves below it, which puts the second trunk stage under the lower event-store SRAM.
 The H-tree nets reach no register, so the global router is given M6 and M7 for them (``set_routing_layers -clock M6-M7``), while the leaf nets route with the signals.
 The router still took two legs partly onto M4 and M5 in run r10 (2.7 kOhm against 1.2 kOhm for the east legs), and which legs stray changes from run to run.
-The ECO stage on the routed top therefore balances the taps: each early tap's leg buffer is sized, on the extracted wires, to the cell that brings its tap closest to the latest one.
+The balance stage therefore sizes each early tap's leg buffer on its global route, and the H-tree nets get straight guides on M6 and M7 at every global route (see Global route and ECO).
+
+The wire of the H-tree and of the clock nets between it and the register leaves, by layer, on the routed top of run r14 (``make clock-layers``, ``scripts/routes.py clock``), in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - total
+     - M2 to M5
+     - M6
+     - M7
+     - on M6 and M7
+   * - trunk (3 nets)
+     - 156.5
+     - 1.7
+     - 0.3
+     - 154.3
+     - 98.8%
+   * - centre
+     - 109.1
+     - 2.6
+     - 105.1
+     - 1.4
+     - 97.6%
+   * - legs, north-west and north-east
+     - 148.8, 152.9
+     - 0.6, 0.7
+     - 1.6, 2.7
+     - 146.7, 149.5
+     - 99.7%, 99.5%
+   * - legs, south-west and south-east
+     - 77.7, 78.2
+     - 0.5, 1.8
+     - 2.4, 1.0
+     - 74.8, 75.3
+     - 99.4%, 97.7%
+   * - arms and taps (6 nets)
+     - 12.7
+     - 12.7
+     - 0
+     - 0
+     - 0%
+   * - every H-tree net (14)
+     - 735.9
+     - 20.5
+     - 113.2
+     - 602.0
+     - 97.2%
+   * - group roots and upper register-tree nets (291)
+     - 6,091.7
+     - 631.6
+     - 1,644.0
+     - 3,816.2
+     - 89.6%
+
+The arm and tap nets are the short stubs from a buffer to the next one beside it (1.5 to 2.5 um), which the router keeps on the low layers.
+The north legs carry about twice the wire of the south legs, and the balance stage's tap sizing is made on a global route with the same guides, so that its figure includes the difference (taps within 1.1 ps there in run r14).
 
 Each sink of ``clk`` other than the engines and SRAMs falls into a group, a spine half or the port unit of one engine, and into a kind, clock gate or free register.
 A group has a point buffer on its H-tree net (the centre net for a spine half, the engine's leg for a port unit) and below it one root for its clock gates and one for its free registers.

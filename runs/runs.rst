@@ -148,5 +148,15 @@ Hold is not judged before the clock tree.
      - 0
      - engine 40,648 cells, SIGNOFF PASS; top SIGNOFF OPEN (27 pass, slack and electrical open), IR 1.49%
      - ``r13_frozen_rebuild.rst``
+   * - r14
+     - both
+     - clock edits before global route, straight bus and H-tree guides, ECO check; make signoff from a clean checkout, engine signed off, the top's ECO stopped by its check in call 6
+     - +9.1 (engine); top ECO +36.2
+     - 0
+     - top ECO +2.1 (FF), +4.2 (TT) on the final wires; flat -1.3 (SS)
+     - 0
+     - 0
+     - engine 40,648 cells, SIGNOFF PASS; top bus nets 1,026 of 1,026 straight
+     - ``r14_clean_signoff.rst``
 
 Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` and ``btag_top_routed.png``.

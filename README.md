@@ -8,10 +8,11 @@ The top `btag_top` holds the spine, the event store and the four stations of the
 ![btag_top routed](runs/btag_top_routed.png)
 
 The design is **not signed off**.
-Both levels were rebuilt from the frozen RTL to GDS by `make signoff` in a clean checkout, the engine's GDS merged into the top's (run r13).
-The engine's sign-off passes: **SIGNOFF PASS cone_engine, 27 checks**.
-The top's sign-off run ends **SIGNOFF OPEN btag_top, 27 checks pass, none fails**: among them drc, lvs, equivalence, gate-level simulation of the final netlist, crossings, mutants, coverage, clocks (port registers within 25.0 ps of the mean, register clock slew at most 43.9 ps at TT), static IR drop (1.38% VDD, 1.49% VSS against 2.0%) and levels.
-Two checks are open: slack (hold -6.4 ps at FF and -1.0 ps at TT on one scan hop; setup +26.7 ps at SS) and electrical (18 cluster-bus input pins over the slew limit at SS, the worst 625.6 ps).
+Run r14 rebuilds both levels from the frozen RTL by `make signoff` in a clean checkout, with the top's clock edits moved ahead of global route, the cluster-bus port nets and the H-tree held straight by routing guides, and a timing check that ends the top's ECO.
+In its sixth call (commit edc45e1) the engine's sign-off passed, **SIGNOFF PASS cone_engine, 28 checks**, with its die inside the locked outline.
+The top's ECO stage then stopped on its own check, because routing every net again had left hold at 4.2 ps at TT against the repair's 15.0 ps.
+The ECO now keeps the wires of the nets that it does not change (commit 1d88233), and the seventh call runs from that commit.
+The last complete sign-off of the top is that of run r13, **SIGNOFF OPEN btag_top**, with slack and electrical open.
 The table below gives the figures, and `signoff/pending` lists each open item.
 
 **RTL freeze is declared at commit fc25c87.**
@@ -23,7 +24,8 @@ Run r13 built both levels from it; no RTL has changed since.
 Figures come from the runs in `runs/`.
 Runs r01 to r06 were made on the RTL and scripts of commit de582bb, r07 on commit 39ad59d, and r08 to r10 on the RTL of commit 4811595 with the scripts of commit 78cd8d5 and the one-off database edits that run r09 describes.
 Run r11 is an estimate on the placed top of r09 with the grid of commit 37d5c6d, and run r12 built the layouts of the RTL before the freeze.
-Run r13 built both levels from the frozen RTL: the engine from commit 644ea31, the top from commit 638a6db, whose top ECO script is that of the present commit; the top's sign-off ran at commit 205437b, and later commits change only documents and `signoff/pending`.
+Run r13 built both levels from the frozen RTL: the engine from commit 644ea31, the top from commit 638a6db; the top's sign-off ran at commit 205437b.
+Run r14's sixth call built both levels at commit edc45e1 and signed off the engine, whose stages no later commit changes.
 Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
@@ -51,15 +53,17 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - the specification, the interface note and the design review table
   - the RTL of both levels, frozen at commit fc25c87, the reference model and the testbench
   - mutants and coverage of both levels, in CI
-  - the engine to GDS with its grid, clock tree, routing and ECO stages, signed off from the frozen RTL (r13)
+  - the engine to GDS with its grid, clock tree, routing and ECO stages, signed off from the frozen RTL inside the locked outline (r14, sixth call)
   - the top's scripted H-tree, routing, ECO and GDS with the engines merged, and its DRC, LVS, equivalence, gate-level simulation, clocks and IR drop (r13)
+  - the cluster-bus port nets and the H-tree on straight guides: in run r14 every one of the 1,026 port nets runs within 1.15 times its straight distance plus 5 um, and the H-tree's trunk, centre and legs lie 97.6% to 99.7% on M6 and M7
   - the scan shift through all 147 chain copies of both placed levels, and the four-state reset simulation of the top
-  - hand-off views of both levels (`make handoff`), the bump pattern of the IR run, flat timing and the layout targets (`make flat-timing targets`)
-  - `make signoff` from a clean checkout: every step has run to its end on the commits that run r13 names, with one stage fixed and run again and the top's sign-off run again by hand after a pending row was dropped
+  - hand-off views of both levels (`make handoff`), the bump pattern of the IR run, flat timing and the layout targets (`make flat-timing targets`), and the check of the engine's LEF against its GDS and database (`make check-abstract`)
 - Open, each listed in `signoff/pending` with its figure:
-  - the cell count and the die against the statement's estimates
-  - the top's hold on one scan hop (-6.4 ps at FF), launched through a clock leaf driver that the ECO moved after the extraction its repair timed, and with it flat hold at FF
-  - the top's slew on 18 cluster-bus inputs at SS, at the end of port nets that cross an engine and that repair leaves alone
+  - the top's slack and electrical checks, until the seventh call of run r14 reaches the top's sign-off
+  - flat hold, -1.3 ps at SS on one scan hop in the sixth call's ECO database, which the ECO's check stopped
+  - the engine's Liberty views against flat timing (`model_edges`): they read hold at the engine edges up to 21 ps better at SS and 11 ps at FF, and setup at the scan pins up to 84 ps better
+  - the check of the top's LEF (`make check-abstract-top`), written and not yet run on a routed top
+
 ## Building and testing
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD, OpenSTA, Yosys, Verilator, Icarus Verilog and KLayout, and the **`signoff`** command, which is the project's sign-off.
@@ -80,6 +84,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 | `make signoff` | both levels to GDS, the sign-off run of the engine (beside the top's layout) and then of the top, flat timing and the layout targets |
 | `make signoff-cone_engine`, `make signoff-btag_top` | one level's whole sign-off run, with its figures recorded in `runs/signoff.csv` |
 | `make flat-timing`, `make targets` | flat timing across both levels in `sta`, and the layout targets, each with a `-fault` target for its bad inputs |
+| `make check-abstract`, `make check-abstract-top` | the engine's and the top's LEF against their GDS and final database, each with a `-fault` target |
+| `make bus-routes`, `make clock-layers` | the cluster-bus port nets against their straight distance, and the H-tree and upper clock nets by layer, on the routed top |
 | `make function-cone_engine`, `make function-btag_top` | sign-off lock, design, bench, coverage and mutants of one level |
 
 Each stage saves its database and is redone only when the content of its inputs changes.
