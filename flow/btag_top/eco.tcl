@@ -61,59 +61,8 @@ foreach corner {ss tt ff} {
 }
 close $figures
 
-# ROUTING THE CHANGED NETS
-# Only the nets whose pins changed or whose cells moved or were resized lose their wires, and the
-# rest keep the routes that the repair timed. Routed again from their guides in run r14, the
-# unchanged nets came out with other layers and neighbours: the scan hop into
-# u_bcast_pipe/beat_data[63]/SI kept its 58 um but went from 13.1 to 8.0 fF, and hold at TT read
-# 4.2 ps on the final wires against the repair's 15.0 ps. Should the router stop on the kept
-# wires, every signal wire is taken off and the block is routed again from the guides.
-proc eco_route_changed {drc_report} {
-  global eco_nets
-  set block [ord::get_db_block]
-
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [eco_unchanged $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-
-  set changed_nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} { continue }
-    set name [$net getName]
-    set changed [expr {![dict exists $eco_nets $name] || [dict get $eco_nets $name] ne [eco_pins $net]}]
-    foreach iterm [$net getITerms] {
-      if {![eco_unchanged [$iterm getInst]]} { set changed 1 }
-    }
-    if {$changed} {
-      lappend changed_nets $net
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-  }
-  puts "eco: [llength $changed_nets] nets changed and routed again, the rest keep their wires"
-  global_route -end_incremental
-  puts "eco: [straight_guides] nets given straight guides"
-  set_routing_layers -signal M2-M7 -clock M6-M7
-  if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-    puts "eco: detailed route stopped on the kept wires ($message), every net routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    detailed_route -output_drc $drc_report -verbose 1
-  }
-  if {![design_is_routed]} {
-    error "some nets are not routed after the ECO"
-  }
-}
-
-eco_route_changed $reports/eco_drc.rpt
+set ::eco_before_route straight_guides
+eco_finish M2-M7 M6-M7 $reports/eco_drc.rpt
 global_connect
 check_cells
 write_db $build/eco.odb

@@ -47,7 +47,7 @@ proc htree_guides {{max_spread 8}} {
   return $count
 }
 
-# Both sets of straight guides, for the ECO's routing.
+# Both sets of straight guides, for the ECO's routing (::eco_before_route).
 proc straight_guides {} {
   return [expr {[bus_guides] + [htree_guides]}]
 }
