@@ -195,7 +195,7 @@ This changes nothing in ``func``, where no condition is true, and every figure c
      - at least 0
      - ``flat_edge_hold``
    * - hold-buffer share
-     - Liberty area of the cells named ``hold*`` in the top and in every engine copy, over the area of all cells of the netlists
+     - Liberty area of the cells named ``hold*`` in the top and in every engine copy, over the area of all standard cells of the netlists (the SRAMs left out)
      - under 10%
      - ``flat_hold_buffers``
    * - engine view against flat timing

@@ -162,13 +162,14 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $::env(PATHS)
 
 # HOLD BUFFERS
-# The hold repair names its buffers hold*, in the top and inside each engine copy.
+# The hold repair names its buffers hold*, in the top and inside each engine copy. The share is
+# of the standard cells, so the SRAMs are left out.
 set area 0.0
 set hold_area 0.0
 set hold_count 0
 foreach cell [get_cells -hierarchical *] {
   set library_cell [get_lib_cells -quiet -of_objects $cell]
-  if {$library_cell eq "" || [get_property $cell is_hierarchical]} {
+  if {$library_cell eq "" || [get_property $cell is_hierarchical] || [string match *fakeram* [get_name $library_cell]]} {
     continue
   }
   set cell_area [get_property $library_cell area]
