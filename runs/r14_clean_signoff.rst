@@ -94,3 +94,173 @@ The hold repair had also reached its limit of 10% new buffers (``RSZ-0060``, 3,5
 The fix (commit 1d88233) takes the wires off only the nets whose pins changed or whose cells were moved or resized, and leaves every other net on the route that the repair timed.
 Should the router stop on the kept wires, the stage takes off every wire and routes the block again, and says so.
 The edit of ``guides.tcl`` in the same commit, a comment only, changed the route stage's content stamp, so call 7 ran global and detailed routing again as well.
+
+Top: keeping the wires crashed the router
+-----------------------------------------
+
+Call 7 ran the ECO with the wires of the unchanged nets kept.
+The repair was that of call 6, and the detailed router then broke 210 nets and stopped::
+
+   eco: 6214 nets changed and routed again, the rest keep their wires
+   eco: 1036 nets given straight guides
+   Error: checkConnectivity break, net port_cfg_data\[9\]
+   Error: checkConnectivity break, net scan_in[12]
+   Command terminated by signal 11
+
+This is the failure that made the engine's ECO route every net again in run r08.
+The router keeps wires around a few new cells, but not around the 3,562 that this repair adds (3,543 hold buffers and 19 repeaters).
+The change was taken back (commit d6984b2), so the flow is that of call 6 again.
+
+Sign-off checks on the stopped ECO database
+-------------------------------------------
+
+Sign-off's slack and electrical checks were run by hand (``--only slack,electrical``) on a copy of the ECO database of call 6, the one that the ECO's check stopped, to learn where the top stands.
+This is not a sign-off of the design::
+
+   FAIL  electrical   13 of 14 items passed, 126 s
+         fail pending/*: nothing fails under the pending row btag_top:electrical: remove the row
+   OPEN  slack        34 of 36 items passed, 126 s
+         fail hold/func/SS: -0.001271 ns (at least 0), u_seed_queue/g_slot[1].g_entry[1].entry_q[6]$_DFF_P_/QN to u_bcast_pipe/beat_data[63]$_DFF_P_/SI; 1 of 15964 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r13 (sign-off)
+     - r14, call 6 ECO database (by hand)
+   * - setup at SS
+     - +26.7 ps
+     - +24.6 ps
+   * - hold at SS, TT, FF
+     - +1.5, -1.0, -6.4 ps
+     - -1.3, +4.2, +2.1 ps
+   * - worst hold endpoint
+     - ``u_port_se/bc_data[149]/SI`` (FF)
+     - ``u_bcast_pipe/beat_data[63]/SI`` (SS)
+   * - slew at SS
+     - 18 pins over 320 ps, worst ``input6230/A`` 625.6 ps
+     - none over, worst ``output7059/A`` 286.3 ps
+   * - slew at TT and FF
+     - 8 pins over at each
+     - none over, worst 250.8 and 249.3 ps
+   * - capacitance
+     - pass
+     - pass, worst 19.3 fF against 23.04 fF
+
+The electrical check now passes, so its pending row is dropped.
+The slack check fails on one endpoint by 1.3 ps, the scan hop that the ECO's check had flagged at TT.
+
+Cluster-bus port nets
+---------------------
+
+In run r13, 413 of the 512 ``clu_in`` port nets ran longer than 120 um, and the worst, ``clu_in_data[353]``, ran 329.7 um against 109.3 um straight (73.8 um on M2, 57.1 on M3, 23.1 on M4, 8.9 on M5, 109.2 on M6, 57.7 on M7, 69 vias) to its port buffer ``input6230``, whose input read 625.6 ps of slew.
+The 18 pins over the limit all lay at the ends of such detours.
+Routed alone, with no other net in the block, the 1,026 port nets still took 190,516 um in global route, and the router's capacity map over the engines read 6 of 9 M6 tracks in use against 3 of 9 over the spine, so the detours came from the router's own cost over the engines and not from other nets.
+Straight guides on M6 for every port net (``bus_guides``) then gave 104,448 um for the same nets, with no violation.
+The r13 database was lost with the first clone, so the length, layers and vias of the other 17 of the 18 nets were not kept.
+
+``scripts/routes.py bus`` on the routed top of run r14 (call 6, before the ECO) read every one of the 1,026 nets within 1.15 times its straight distance plus 5 um.
+The four nets that were worst in r13 each ran 109.2 to 109.3 um, 108.7 um of it on M6, with 5 vias.
+After the ECO's routing of every net again, one short net went over the limit by 0.6 um: ``clu_in_data[17]``, 19.9 um against 12.4 um straight, on six layers with 23 vias.
+Its slew is well inside the limit, but it would fail ``make bus-routes``.
+
+H-tree by layer
+---------------
+
+``scripts/routes.py clock`` on the same databases (before the ECO, and after its routing)::
+
+   htree 14 nets, 735.9 um, 97.2% on M6 and M7: M1 0.0 M2 4.6 M3 4.8 M4 9.0 M5 2.1 M6 113.2 M7 602.0
+   upper 291 nets, 6091.7 um, 89.6% on M6 and M7: M1 0.0 M2 115.1 M3 170.2 M4 158.9 M5 187.4 M6 1644.0 M7 3816.2
+   htree 14 nets, 734.0 um, 96.9% on M6 and M7: M1 0.0 M2 4.7 M3 5.1 M4 11.2 M5 2.1 M6 109.2 M7 601.8
+
+Each leg and trunk net lies 96.2% to 99.7% on M6 and M7 (97.6% for the centre), against legs of 119 and 74 um on M6 in the first global route before the H-tree guides.
+The specification's Clock tree section gives the table for each net.
+Among the upper register-tree nets, the root of ``u_bcast_pipe/seed_centre_clk`` (45.7 um) runs on M4 and M5, and a few short roots of the seed-queue entry gates run below M6.
+
+Taps and skew
+-------------
+
+Flat timing (``scripts/flat_timing.sh`` of commit 351421f, by hand on a copy of the ECO database of call 6 with both levels' SPEFs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - tap spread
+     - 16.2 ps (``u_engine_sw`` 214.2 to ``u_engine_nw`` 230.5)
+     - 9.7 ps
+     - 20 ps
+   * - skew across the hierarchy
+     - 91.7 ps
+     - 74.2 ps
+     - 100 ps
+   * - insertion
+     - 478.1 ps
+     -
+     - 595 ps
+   * - hold, flat
+     - -1.3 ps (the scan hop above)
+     - +1.9 ps
+     - 0
+   * - setup, flat
+     - +9.1 ps
+     - +203.3 ps
+     - 0
+
+The taps read within 1.1 ps on the balance stage's global route, and 16.2 ps apart at SS once extracted after the ECO's routing, so the tap balance on a global route no longer holds to extraction as it did in run r13 (0.6 ps); this is not yet traced.
+
+Engine views against flat timing
+--------------------------------
+
+The same flat run set the top timed with the engine's Liberty views against the flat netlists at every engine interface.
+The views read hold up to 21.0 ps better at SS (``bc_*`` of ``u_engine_sw``, 95.8 ps against 74.8 ps) and 11.0 ps at FF (``score_*`` of ``u_engine_sw``), and setup up to 83.5 ps better at ``scan_*`` of ``u_engine_nw``.
+Sign-off times the top with these views, so its figures at the engine edges are optimistic by as much; flat timing reads every engine edge met with at least 21.0 ps of hold (``score_*`` of ``u_engine_se`` at FF).
+The views are written with uncertainty and derates taken out, so the engine's own clock and data paths escape the top's 5% derate, which would account for about 11 ps of hold at SS on a 216 ps engine clock; this was not confirmed, and ``model_edges`` is listed as open.
+
+What is open, and the attempts at the top's hold
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what it did
+     - what limited it
+   * - r13
+     - ECO moved clock leaves after its extraction
+     - the hold repair timed the old leaves: -6.4 ps at FF in sign-off
+   * - r14, call 6
+     - every clock edit before global route; the ECO only repairs, then routes every net again
+     - the routing again moved untouched nets: -1.3 ps at SS on one hop, stopped by the ECO's check
+   * - r14, call 7
+     - the ECO keeps the wires of unchanged nets
+     - the router broke 210 nets and crashed around 3,562 new cells
+
+A second, small hold round (trial)
+----------------------------------
+
+A trial on a copy of the stopped ECO database of call 6 tried a second ECO round after the routing of every net: extraction, hold repair with 4 ps of margin at the three corners, and routing of only the changed nets with every other wire kept.
+Four endpoints were under 4 ps, and the repair changed six nets::
+
+   round2 ss: setup -16.0 hold -1.3 before
+   round2 ff: setup 203.0 hold 1.2 before
+   round2: 4 endpoint paths under 4.0 ps over the three corners
+   round2 ss: setup -16.0 hold 10.1 after repair
+   round2 ff: setup 203.0 hold 8.2 after repair
+   round2: 6 nets changed and routed again, the rest keep their wires
+
+With only six nets to route, the detailed router's first pass over the kept wires reported more than a million violations (``Completing 90% with 1057586 violations``) and then broke 277 nets (``checkConnectivity break``) and ended, as in call 7.
+So the router fails on this block's kept wires whatever the size of the change: it reads the kept routes as violations and rips them up, which points at the guides that the kept nets have after ``global_route -end_incremental`` rather than at the new cells.
+That was not traced further in this run.
+The three-corner session also read setup at SS at -16.0 ps on the rerouted wires, against +24.6 ps in sign-off's one-corner run; that difference was not traced, and it would stop the ECO's check at SS as well.
+
+Next steps
+----------
+
+- Trace why the detailed router rejects the kept wires (the guides of unchanged nets after the incremental global route, or the wires against the router's own via and track rules), so that a last hold round can route only its few nets.
+- Repair hold at global route with enough margin for the shift to extraction (-27.6 ps before repair and -22.6 ps at FF after the first extraction), so that the ECO adds few cells and its routing of every net again moves little.
+- Trace the tap spread after the ECO (16.2 ps at SS against 1.1 ps at the balance stage's global route) and the three-corner session's setup at SS (-16.0 ps against +24.6 ps in sign-off).
+- Rerun ``make signoff`` from a clean checkout once the top's ECO passes its own check.

@@ -150,13 +150,13 @@ Hold is not judged before the clock tree.
      - ``r13_frozen_rebuild.rst``
    * - r14
      - both
-     - clock edits before global route, straight bus and H-tree guides, ECO check; make signoff from a clean checkout, engine signed off, the top's ECO stopped by its check in call 6
-     - +9.1 (engine); top ECO +36.2
+     - clock edits before global route, straight bus and H-tree guides, ECO check; make signoff from a clean checkout: engine signed off, the top's ECO stopped by its check (call 6), its router crashed on kept wires (call 7)
+     - +9.1 (engine); top +24.6, flat +9.1 (by hand on the call 6 ECO database)
      - 0
-     - top ECO +2.1 (FF), +4.2 (TT) on the final wires; flat -1.3 (SS)
+     - -1.3 (top and flat, SS, one scan hop, by hand); ECO check +4.2 (TT), +2.1 (FF)
      - 0
      - 0
-     - engine 40,648 cells, SIGNOFF PASS; top bus nets 1,026 of 1,026 straight
+     - engine 40,648 cells, SIGNOFF PASS; top slew met (286.3 ps worst), 1,025 of 1,026 bus nets straight
      - ``r14_clean_signoff.rst``
 
 Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` and ``btag_top_routed.png``.

@@ -8,11 +8,11 @@ The top `btag_top` holds the spine, the event store and the four stations of the
 ![btag_top routed](runs/btag_top_routed.png)
 
 The design is **not signed off**.
-Run r14 rebuilds both levels from the frozen RTL by `make signoff` in a clean checkout, with the top's clock edits moved ahead of global route, the cluster-bus port nets and the H-tree held straight by routing guides, and a timing check that ends the top's ECO.
+Run r14 rebuilt both levels from the frozen RTL by `make signoff` in a clean checkout, with the top's clock edits moved ahead of global route, the cluster-bus port nets and the H-tree held straight by routing guides, and a timing check that ends the top's ECO.
 In its sixth call (commit edc45e1) the engine's sign-off passed, **SIGNOFF PASS cone_engine, 28 checks**, with its die inside the locked outline.
-The top's ECO stage then stopped on its own check, because routing every net again had left hold at 4.2 ps at TT against the repair's 15.0 ps.
-The ECO now keeps the wires of the nets that it does not change (commit 1d88233), and the seventh call runs from that commit.
-The last complete sign-off of the top is that of run r13, **SIGNOFF OPEN btag_top**, with slack and electrical open.
+The top's ECO stage then stopped on its own check: routing every net again had moved an untouched scan hop's hold from 21.4 ps to 4.2 ps at TT, against the repair's 15.0 ps.
+Keeping the wires of unchanged nets (seventh call) crashed the router, and the flow was set back to that of the sixth call.
+Sign-off's slack and electrical checks, run by hand on the stopped ECO database, read the electrical check met (worst slew 286.3 ps at SS, against 625.6 ps in run r13) and one hold endpoint at -1.3 ps at SS, the same scan hop; the top's last complete sign-off remains that of run r13.
 The table below gives the figures, and `signoff/pending` lists each open item.
 
 **RTL freeze is declared at commit fc25c87.**
@@ -25,12 +25,13 @@ Figures come from the runs in `runs/`.
 Runs r01 to r06 were made on the RTL and scripts of commit de582bb, r07 on commit 39ad59d, and r08 to r10 on the RTL of commit 4811595 with the scripts of commit 78cd8d5 and the one-off database edits that run r09 describes.
 Run r11 is an estimate on the placed top of r09 with the grid of commit 37d5c6d, and run r12 built the layouts of the RTL before the freeze.
 Run r13 built both levels from the frozen RTL: the engine from commit 644ea31, the top from commit 638a6db; the top's sign-off ran at commit 205437b.
-Run r14's sixth call built both levels at commit edc45e1 and signed off the engine, whose stages no later commit changes.
+Run r14's sixth call built both levels at commit edc45e1 and signed off the engine, whose stages no later commit changes; the flow of the present commit is that of edc45e1.
+Figures marked "by hand" come from runs on a copy of that call's top ECO database, which the ECO's own check stopped: flat timing with `scripts/flat_timing.sh` of commit 351421f, and sign-off's slack and electrical checks.
 Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | engine setup +9.1 ps; top +26.7 ps; flat +9.1 ps | r13 |
+| clock | 1.0 GHz at SS | engine setup +9.1 ps (signed off); top +24.6 ps, flat +9.1 ps (by hand) | r14 |
 | throughput | one 256-track, 16-jet event per 300 cycles | 257 cycles (bench `workload`) | r04, r13 |
 | read to engine port | at most 4 cycles, equal | 4, equal (RTL assertion) | bench |
 | last match to score | at most 16 cycles without conflicts | 12 by the stage count, at most 16 asserted in the RTL | bench |
@@ -40,12 +41,12 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
 | plain channels between engines | at most 12 um | 10.8 um | r13 |
 | scan chains | at most 300 flops | engine 230, spine 266 | r02, r03 |
 | coverage | 90% of lines and branches | engine 98.5% and 98.6%, top 99.2% and 99.3% | r13 |
-| insertion delay | at most 595 ps | 474.6 ps at SS, 302.8 ps at FF (flat, with 5% derate) | r13 |
-| skew across the hierarchy | at most 100 ps | 92.6 ps at SS, 77.1 ps at FF (flat) | r13 |
-| spread of the four engine taps | within 20 ps | 0.6 ps at SS, 4.1 ps at FF (flat) | r13 |
-| hold buffers | under 10% of cell area | 6.3% flat | r13 |
+| insertion delay | at most 595 ps | 478.1 ps at SS (flat, with 5% derate, by hand) | r14 |
+| skew across the hierarchy | at most 100 ps | 91.7 ps at SS, 74.2 ps at FF (flat, by hand) | r14 |
+| spread of the four engine taps | within 20 ps | 16.2 ps at SS, 9.7 ps at FF (flat, by hand) | r14 |
+| hold buffers | under 10% of cell area | 6.5% of the flat standard-cell area (24,546 buffers, Liberty areas, by hand) | r14 |
 | static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.47%; top 1.38% VDD, 1.49% VSS | r13 |
-| flat timing with parasitics | met | setup +9.1 ps at SS; hold +1.5 ps at SS and -6.4 ps at FF (one scan hop in the top); hold across the engine edges +19.3 ps | r13, open |
+| flat timing with parasitics | met | setup +9.1 ps at SS; hold -1.3 ps at SS (one scan hop in the top) and +1.9 ps at FF; hold across the engine edges at least +21.0 ps (by hand) | r14, open |
 
 ## What is closed and what is open
 
@@ -55,12 +56,13 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - mutants and coverage of both levels, in CI
   - the engine to GDS with its grid, clock tree, routing and ECO stages, signed off from the frozen RTL inside the locked outline (r14, sixth call)
   - the top's scripted H-tree, routing, ECO and GDS with the engines merged, and its DRC, LVS, equivalence, gate-level simulation, clocks and IR drop (r13)
+  - the top's electrical check: no pin over the slew limit at any corner on run r14's ECO database, by sign-off's own check run by hand
   - the cluster-bus port nets and the H-tree on straight guides: in run r14 every one of the 1,026 port nets runs within 1.15 times its straight distance plus 5 um, and the H-tree's trunk, centre and legs lie 97.6% to 99.7% on M6 and M7
   - the scan shift through all 147 chain copies of both placed levels, and the four-state reset simulation of the top
   - hand-off views of both levels (`make handoff`), the bump pattern of the IR run, flat timing and the layout targets (`make flat-timing targets`), and the check of the engine's LEF against its GDS and database (`make check-abstract`)
 - Open, each listed in `signoff/pending` with its figure:
-  - the top's slack and electrical checks, until the seventh call of run r14 reaches the top's sign-off
-  - flat hold, -1.3 ps at SS on one scan hop in the sixth call's ECO database, which the ECO's check stopped
+  - the top's hold on one scan hop, -1.3 ps at SS on the stopped ECO database of run r14, with flat hold on the same hop; the ECO routes every net again, which moves untouched nets by up to 17 ps of hold, and the router cannot keep the wires around the 3,562 cells that the ECO adds
+  - a clean `make signoff` with both levels at SIGNOFF PASS, which run r14 did not reach
   - the engine's Liberty views against flat timing (`model_edges`): they read hold at the engine edges up to 21 ps better at SS and 11 ps at FF, and setup at the scan pins up to 84 ps better
   - the check of the top's LEF (`make check-abstract-top`), written and not yet run on a routed top
 
