@@ -114,3 +114,36 @@ None of them is kept in the repository, so every file below is rebuilt from the 
 
 The Liberty views are written from a copy of the func SDC without its driving cells, because ``write_timing_model`` would count the clock port's driver into every arc.
 Uncertainty and derates are taken out of that copy, since the level above applies its own.
+
+Checks of the views
+-------------------
+
+The engine's LEF was held to its GDS and final database by ``make check-abstract`` on the engine of run r14, and it passed.
+Its SIZE, the die and the GDS cell all measure 107.136 x 140.400 um.
+The 423 pins match the database's terminals in direction, use and shape (421 signal pins on M4, the supply straps on M5), the obstruction covers M1 to M5 and every shape of those layers outside the pins, and no shape lies on M6 to M9, so the top can route M6 and M7 over the engine.
+The top's LEF has a check of the same kind (``make check-abstract-top``), which has not yet run on a routed top.
+
+The top was timed with the engine's Liberty views and set against flat timing with both levels' SPEFs, at every interface of the four copies (``model_edges`` in ``make flat-timing``).
+On a copy of the top's ECO database of run r14, the views read the engine edges better than flat timing does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - hold, largest difference
+     - 21.0 ps (``bc_*`` of ``u_engine_sw``, 95.8 ps in the view, 74.8 ps flat)
+     - 11.0 ps (``score_*`` of ``u_engine_sw``)
+   * - setup, largest difference
+     - 83.5 ps (``scan_*`` of ``u_engine_nw``)
+     - 87.1 ps (``scan_*`` of ``u_engine_nw``)
+   * - setup, functional interfaces
+     - 15 to 50 ps
+     - 14 to 18 ps
+   * - worst flat hold at an engine edge
+     - 32.8 ps (``score_*`` of ``u_engine_se``)
+     - 21.0 ps (``score_*`` of ``u_engine_se``)
+
+The views therefore overstate the margin at the engine edges, and a chip team that times the block with them must allow for that, or time the edges flat.
+The views are written with the uncertainty and derates taken out, so the engine's own clock and data paths do not get the 5% derate that the flat run applies; that would explain about 11 ps of hold at SS, but the cause has not been confirmed, and the difference is listed as open.

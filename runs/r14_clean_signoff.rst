@@ -150,6 +150,8 @@ This is not a sign-off of the design::
 The electrical check now passes, so its pending row is dropped.
 The slack check fails on one endpoint by 1.3 ps, the scan hop that the ECO's check had flagged at TT.
 
+The placement of that database, by module, is in ``btag_top_r14_eco.png``; the engine's routed picture, ``cone_engine_routed.png``, is made from the engine's final database of call 6 (``scripts/layout_image.tcl``).
+
 Cluster-bus port nets
 ---------------------
 

@@ -159,4 +159,4 @@ Hold is not judged before the clock tree.
      - engine 40,648 cells, SIGNOFF PASS; top slew met (286.3 ps worst), 1,025 of 1,026 bus nets straight
      - ``r14_clean_signoff.rst``
 
-Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` and ``btag_top_routed.png``.
+Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r14) and ``btag_top_routed.png`` (r13); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.
