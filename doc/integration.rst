@@ -139,8 +139,8 @@ On a copy of the top's ECO database of run r14, the views read the engine edges 
      - 83.5 ps (``scan_*`` of ``u_engine_nw``)
      - 87.1 ps (``scan_*`` of ``u_engine_nw``)
    * - setup, functional interfaces
-     - 15 to 50 ps
-     - 14 to 18 ps
+     - -5.7 to 48.9 ps (the view is the more pessimistic at ``score_*``)
+     - -4.2 to 18.2 ps
    * - worst flat hold at an engine edge
      - 32.8 ps (``score_*`` of ``u_engine_se``)
      - 21.0 ps (``score_*`` of ``u_engine_se``)
