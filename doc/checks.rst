@@ -290,6 +290,7 @@ Results
 ~~~~~~~
 
 On the routed levels of run r13 (both rebuilt from the frozen RTL) the layout targets pass, and flat timing meets every figure but hold at FF, one scan hop inside the top (listed in ``signoff/pending``).
+Run r14 did not reach a final top database; the script of commit 351421f was run by hand on a copy of its stopped ECO database, and ``runs/r14_flat_timing.txt`` holds the excerpt (hold -1.3 ps at SS on one scan hop, the engine views up to 21 ps optimistic for hold).
 Run r12 is given for comparison.
 
 .. list-table::
