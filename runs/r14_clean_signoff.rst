@@ -255,14 +255,18 @@ Four endpoints were under 4 ps, and the repair changed six nets::
    round2: 6 nets changed and routed again, the rest keep their wires
 
 With only six nets to route, the detailed router's first pass over the kept wires reported more than a million violations (``Completing 90% with 1057586 violations``) and then broke 277 nets (``checkConnectivity break``) and ended, as in call 7.
-So the router fails on this block's kept wires whatever the size of the change: it reads the kept routes as violations and rips them up, which points at the guides that the kept nets have after ``global_route -end_incremental`` rather than at the new cells.
-That was not traced further in this run.
+So the router fails on this block's kept wires whatever the size of the change.
+
+Two more trials on the routed database of call 6, with no edit at all, found the cause.
+After ``global_route -start_incremental`` and ``-end_incremental`` (32,890 of 32,896 nets keep their guides), one iteration of ``detailed_route`` over the kept wires ran 7.5 minutes with no violation (``Completing 100% with 0 violations``).
+With ``extract_parasitics`` run in the same session before it, the same iteration read 474,752 violations at 40%.
+The extraction that the ECO runs in its own session, and not the new cells, makes the router reject the kept wires, and this is likely also what stopped the engine's ECO on kept wires in run r08.
 The three-corner session also read setup at SS at -16.0 ps on the rerouted wires, against +24.6 ps in sign-off's one-corner run; that difference was not traced, and it would stop the ECO's check at SS as well.
 
 Next steps
 ----------
 
-- Trace why the detailed router rejects the kept wires (the guides of unchanged nets after the incremental global route, or the wires against the router's own via and track rules), so that a last hold round can route only its few nets.
+- Extract the routed top in a session of its own and let the ECO read only the SPEF, so that its routing can keep the wires of unchanged nets. A trial of the call 7 ECO that read the SPEF of the routed top from a file, with no extraction in its session, kept the wires: its router went from 3,497 violations after the first iteration to 284 after the second, against 2,327 for the routing of every net. Its third iteration then stopped on ``[ERROR DRT-1231] Pin u_bcast_pipe/beat_data\[115\]$_DFF_P_/SE does not have access point``, and the trial's fallback routed every net again, so it was stopped. The ECO should take the wires off the net of such a pin and run the router again, rather than fall back to routing the whole block.
 - Repair hold at global route with enough margin for the shift to extraction (-27.6 ps before repair and -22.6 ps at FF after the first extraction), so that the ECO adds few cells and its routing of every net again moves little.
 - Trace the tap spread after the ECO (16.2 ps at SS against 1.1 ps at the balance stage's global route) and the three-corner session's setup at SS (-16.0 ps against +24.6 ps in sign-off).
 - Rerun ``make signoff`` from a clean checkout once the top's ECO passes its own check.
