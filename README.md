@@ -11,7 +11,7 @@ The design is **not signed off**.
 Run r14 rebuilt both levels from the frozen RTL by `make signoff` in a clean checkout, with the top's clock edits moved ahead of global route, the cluster-bus port nets and the H-tree held straight by routing guides, and a timing check that ends the top's ECO.
 In its sixth call (commit edc45e1) the engine's sign-off passed, **SIGNOFF PASS cone_engine, 28 checks**, with its die inside the locked outline.
 The top's ECO stage then stopped on its own check: routing every net again had moved an untouched scan hop's hold from 21.4 ps to 4.2 ps at TT, against the repair's 15.0 ps.
-Keeping the wires of unchanged nets (seventh call) crashed the router, and the flow was set back to that of the sixth call.
+Keeping the wires of unchanged nets (seventh call) crashed the router, because the ECO extracts in the same session, and the flow was set back to that of the sixth call.
 Sign-off's slack and electrical checks, run by hand on the stopped ECO database, read the electrical check met (worst slew 286.3 ps at SS, against 625.6 ps in run r13) and one hold endpoint at -1.3 ps at SS, the same scan hop; the top's last complete sign-off remains that of run r13.
 The table below gives the figures, and `signoff/pending` lists each open item.
 
@@ -61,7 +61,7 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - the scan shift through all 147 chain copies of both placed levels, and the four-state reset simulation of the top
   - hand-off views of both levels (`make handoff`), the bump pattern of the IR run, flat timing and the layout targets (`make flat-timing targets`), and the check of the engine's LEF against its GDS and database (`make check-abstract`)
 - Open, each listed in `signoff/pending` with its figure:
-  - the top's hold on one scan hop, -1.3 ps at SS on the stopped ECO database of run r14, with flat hold on the same hop; the ECO routes every net again, which moves untouched nets by up to 17 ps of hold, and the router cannot keep the wires around the 3,562 cells that the ECO adds
+  - the top's hold on one scan hop, -1.3 ps at SS on the stopped ECO database of run r14, with flat hold on the same hop; the ECO routes every net again, which moves untouched nets by up to 17 ps of hold; keeping the other nets' wires failed while the ECO extracted in its own session, and a trial without that extraction kept them until a pin without access point (run r14, Next steps)
   - a clean `make signoff` with both levels at SIGNOFF PASS, which run r14 did not reach
   - the engine's Liberty views against flat timing (`model_edges`): they read hold at the engine edges up to 21 ps better at SS and 11 ps at FF, and setup at the scan pins up to 84 ps better
   - the check of the top's LEF (`make check-abstract-top`), written and not yet run on a routed top
