@@ -100,15 +100,20 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grouted.odb $(TOP_DETAIL_ROUTE_STAMP)
 top-route: $(TOP_BUILD)/routed.odb
 
 # ECO ON THE ROUTED TOP
-# The stage ends with a timing read of its routed result, one corner a session (eco_check.tcl),
-# and the database stands only when all three pass.
+# After the repair and its routing, eco_hold.tcl lifts the hold endpoints that the new wires left
+# short by threshold-voltage swaps, which change no wire. The stage ends with a timing read of its
+# routed result, one corner a session (eco_check.tcl), and the database stands only when all three
+# pass.
 TOP_ECO_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/eco, \
-  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_check.tcl $(TOP_FLOW)/guides.tcl flow/scripts/eco.tcl $(TOP_SDC) $(TOP_BACKEND_TCL))
+  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_check.tcl $(TOP_FLOW)/guides.tcl flow/scripts/eco.tcl $(TOP_SDC) $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/routed.odb $(TOP_ECO_STAMP)
 	rm -f $@ $(TOP_BUILD)/eco_final.spef
 	mkdir -p $(TOP_BUILD)/reports
 	$(call openroad_stage,$(TOP_BACKEND_THREADS),$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/eco.log,$(TOP_BACKEND_ENV))
+	$(call openroad_stage,$(TOP_BACKEND_THREADS),$(TOP_FLOW)/eco_hold.tcl,$(TOP_BUILD)/logs/eco_hold.log,$(TOP_BACKEND_ENV)) \
+	  || { mv -f $@ $(TOP_BUILD)/eco_failed.odb; exit 1; }
+	mv -f $(TOP_BUILD)/eco_hold.odb $@
 	for corner in FF TT SS; do \
 	  $(call openroad_stage,$(TOP_BACKEND_THREADS),$(TOP_FLOW)/eco_check.tcl,$(TOP_BUILD)/logs/eco_check_$$corner.log,$(TOP_BACKEND_ENV) TOP_CORNER=$$corner) \
 	    || { mv -f $@ $(TOP_BUILD)/eco_failed.odb; exit 1; }; \

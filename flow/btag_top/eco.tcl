@@ -50,8 +50,9 @@ if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]
   puts "eco: hold repair stopped: $message"
 }
 
-# The repair's own figures, which the one-corner checks after this stage (eco_check.tcl) hold
-# the re-extracted wires to.
+# The repair's own figures. The routing below moves the hold of nets that the repair did not
+# touch, so eco_hold.tcl times the routed wires again and writes the figures that the one-corner
+# checks (eco_check.tcl) hold them to.
 set figures [open $reports/eco_repair.txt w]
 foreach corner {ss tt ff} {
   set setup [worst_slack -corner $corner -max]
@@ -67,6 +68,6 @@ global_connect
 check_cells
 write_db $build/eco.odb
 
-# The routed wires are extracted once more for the checks, which read them one corner a session.
+# The routed wires are extracted once more for eco_hold.tcl and the checks.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_final.spef

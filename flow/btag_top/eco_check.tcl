@@ -1,9 +1,11 @@
 # TIMING ON THE FINAL WIRES, ONE CORNER A SESSION
-# The ECO repairs with three corners loaded on the wires extracted before its edits, and then routes
-# every net again. This check reads the routed ECO database with the wires extracted after that
-# routing, one corner in a session as sign-off times it, and stops the flow when setup or hold
-# reads more than TOLERANCE ps worse than the figure that the repair left at that corner
-# (reports/eco_repair.txt). Scan enable is left free, as in the repair, so both modes are timed.
+# The ECO repairs with three corners loaded on the wires extracted before its edits and routes
+# every net again; eco_hold.tcl then lifts short hold endpoints on the wires extracted after that
+# routing, with three corners loaded, and writes its figures (reports/eco_repair.txt; the routing
+# repair's own are kept in reports/eco_repair_routing.txt). This check reads the final database
+# with those wires, one corner in a session as sign-off times it, and stops the flow when setup or
+# hold reads more than TOLERANCE ps worse than the figure of the last repair at that corner. Scan
+# enable is left free, as in the repair, so both modes are timed.
 source flow/btag_top/setup.tcl
 set corner [string tolower $::env(TOP_CORNER)]
 set reports $build/reports

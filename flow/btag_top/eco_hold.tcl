@@ -1,0 +1,153 @@
+# HOLD ON THE FINAL WIRES, BY THRESHOLD VOLTAGE
+# The ECO's hold repair times the wires extracted before it, and the ECO then routes every net
+# again, which moves the hold of nets that it did not touch: in run r14 (sixth call) a scan hop
+# into u_bcast_pipe/beat_data[63]/SI kept its 58 um but went from 13.1 to 8.0 fF, and its hold
+# fell from 21.4 to 4.2 ps at TT and to -1.3 ps at SS. Keeping the wires of unchanged nets is no
+# way round it on this machine: the router left 288 violations that it no longer worked on and
+# stopped on a broken net (DRT-0206), and before that on a pin without access point (DRT-1231).
+#
+# This step therefore reads the routed ECO database with the wires extracted after its routing,
+# and lifts every hold endpoint under TARGET ps at any corner by giving a cell of its data path
+# the next slower threshold voltage (SLVT to LVT, LVT to RVT). The three flavours of a cell share
+# footprint and pins, so no cell moves and no wire changes, and the extracted wires stay those of
+# the database. A swap stands only if the worst setup through the cell's output stays at least
+# SETUP_GUARD ps at every corner; the cells nearest the endpoint are tried first, the launching
+# register last. The figures after the swaps are the last repair's, which eco_check.tcl holds the
+# same wires to, one corner a session.
+source flow/btag_top/setup.tcl
+source flow/btag_top/corners.tcl
+set reports $build/reports
+set target 3.0
+set setup_guard 10.0
+set max_rounds 20
+
+read_top_corners {ss tt ff}
+read_db $build/eco.odb
+set_asap7_rc
+set_mesh_rc
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $build/eco_final.spef
+}
+set ::clock_tree_built 1
+read_sdc_strict constraints/btag_top.func.sdc
+unset_case_analysis [get_ports scan_en]
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $build/eco_final.spef
+}
+
+proc corner_figures {label} {
+  set figures {}
+  foreach corner {ss tt ff} {
+    set setup [worst_slack -corner $corner -max]
+    set hold [worst_slack -corner $corner -min]
+    puts [format "eco hold %s: setup %.1f ps, hold %.1f ps %s" $corner $setup $hold $label]
+    lappend figures [format "%s %.2f %.2f" $corner $setup $hold]
+  }
+  return $figures
+}
+
+# The next slower flavour of a library cell, or nothing.
+proc slower_cell {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      set cells [get_lib_cells -quiet */[string range $name 0 end-[string length $from]]$to]
+      if {[llength $cells] == 0} { return {} }
+      return [get_name [lindex $cells 0]]
+    }
+  }
+  return {}
+}
+
+# Worst setup slack through the output pins of a cell, over every corner.
+proc setup_through {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    foreach corner {ss tt ff} {
+      foreach path [find_timing_paths -corner $corner -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+  }
+  return $worst
+}
+
+# The cells driving the data path of a hold path, by name, from the endpoint back to the launching
+# register.
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_driver] && ![$pin is_top_level_port]} {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[lsearch -exact $cells $cell] < 0} { lappend cells $cell }
+    }
+  }
+  return [lreverse $cells]
+}
+
+# The worst hold path to an endpoint pin or port, found again after each swap, since a swap
+# leaves the paths found before it stale.
+proc hold_path {endpoint} {
+  set object [get_pins -quiet $endpoint]
+  if {$object eq ""} { set object [get_ports $endpoint] }
+  return [lindex [find_timing_paths -path_delay min -to $object -group_path_count 1 -endpoint_path_count 1] 0]
+}
+
+set before [corner_figures before]
+set swapped 0
+set stuck {}
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {
+    get_full_name [get_property $path endpoint]
+  }]
+  if {[llength $endpoints] == 0} { break }
+  puts "eco hold: round $round, [llength $endpoints] endpoints under $target ps"
+  set progress 0
+  foreach endpoint $endpoints {
+    if {$endpoint in $stuck} { continue }
+    set path [hold_path $endpoint]
+    if {$path eq "" || [get_property $path slack] >= $target} { continue }
+    set lifted 0
+    foreach name [path_cells $path] {
+      set inst [get_cells $name]
+      set cell [get_property $inst ref_name]
+      set slower [slower_cell $cell]
+      if {$slower eq ""} { continue }
+      if {[setup_through $inst] < $setup_guard} { continue }
+      replace_cell $inst $slower
+      if {[setup_through $inst] < $setup_guard} {
+        replace_cell $inst $cell
+        continue
+      }
+      puts [format "eco hold: %s %s to %s for %s" $name $cell $slower $endpoint]
+      incr swapped
+      set lifted 1
+      break
+    }
+    if {$lifted} {
+      set progress 1
+    } else {
+      lappend stuck $endpoint
+      puts "eco hold: no cell on the path to $endpoint can take a slower flavour"
+    }
+  }
+  if {!$progress} { break }
+}
+puts "eco hold: $swapped cells given a slower flavour"
+
+set after [corner_figures after]
+foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {
+  puts [format "eco hold: %s stays at %.1f ps" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+
+# The routing stage's figures are kept beside these, which eco_check.tcl reads.
+file rename -force $reports/eco_repair.txt $reports/eco_repair_routing.txt
+set figures [open $reports/eco_repair.txt w]
+puts $figures [join $after "\n"]
+close $figures
+set summary [open $reports/eco_hold.txt w]
+puts $summary "swapped $swapped"
+puts $summary "before [join $before { | }]"
+puts $summary "after [join $after { | }]"
+close $summary
+write_db $build/eco_hold.odb
