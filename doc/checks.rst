@@ -422,7 +422,7 @@ Three scripts of our own read the routed top.
   It fails when a net is longer than 1.15 times its straight distance plus 5 um, when a port net has a cell other than its port buffer or no wire, and when the database has no such net.
 - ``scripts/routes.py clock`` (``make clock-layers``) gives the wire length on each layer of every H-tree net (``htree_*``) and every clock net above the register leaves, with their share on M6 and M7, into ``build/checks/clock_layers.txt``.
   It is a report: it fails only when the database has no routed H-tree net or a clock net has no wire.
-- ``flow/btag_top/eco_check.tcl`` reads the ECO's routed database with the wires extracted after its routing, one corner a session, and fails when setup or hold reads more than 4 ps worse than the figure that the ECO's repair left at that corner, when the repair's figures cannot be read, or when a corner has none.
+- ``flow/btag_top/eco_check.tcl`` reads the ECO's routed database with the wires extracted after its routing, one corner a session, and fails when setup or hold reads more than 4 ps worse than the figure that the ECO's last repair (``eco_hold.tcl``, on the same wires) left at that corner, when the repair's figures cannot be read, or when a corner has none.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -440,5 +440,5 @@ Every pin lies on GDS metal of its layer when the pin datatype (251) is counted 
 The drawn wire reaches only 12 nm into each connected signal pin (6.2% of its area), and the reserved bits ``seed_data[30:26]`` have no wire at all.
 The OBS is on M1 to M5 only and covers 99.1% of the die and every shape of those layers outside the pins, with the five SRAMs, whose GDS cells are empty, taken from their LEF shapes.
 No shape lies on M6 to M9 or V5 to V8 anywhere in the GDS hierarchy, so the top can route M6 and M7 over the engine.
-We saw it reject each bad input of ``make check-abstract-fault`` with its own FAIL line: a LEF without ``seed_valid``, one without its M5 OBS (465.3 um2 of M5 metal uncovered), ``score_valid`` moved one M4 track (0.048 um), a SIZE one site (0.054 um) too wide, a ``PATH`` statement that the reader does not take, a GDS with one M6 shape in a child cell, and a missing GDS.
+It rejected each bad input of ``make check-abstract-fault`` with its own FAIL line: a LEF without ``seed_valid``, one without its M5 OBS (465.3 um2 of M5 metal uncovered), ``score_valid`` moved one M4 track (0.048 um), a SIZE one site (0.054 um) too wide, a ``PATH`` statement that the reader does not take, a GDS with one M6 shape in a child cell, and a missing GDS.
 The check does not look at the top's wires, so whether they reach the drawn 12 nm of each engine pin is left to the top's LVS.

@@ -146,4 +146,7 @@ On a copy of the top's ECO database of run r14, the views read the engine edges 
      - 21.0 ps (``score_*`` of ``u_engine_se``)
 
 The views therefore overstate the margin at the engine edges, and a chip team that times the block with them must allow for that, or time the edges flat.
-The views are written with the uncertainty and derates taken out, so the engine's own clock and data paths do not get the 5% derate that the flat run applies; that would explain about 11 ps of hold at SS, but the cause has not been confirmed, and the difference is listed as open.
+The views are written with the uncertainty and derates taken out, so the engine's own clock and data paths do not get the 5% derate that the flat run applies.
+Setting the derates again before writing does not change that: in a trial on the engine of run r14, an SS view written with the SDC's derates in force (0.95 early, 1.05 late, 10% on the SRAMs) came out identical to the released one, line for line after its header, and the top timed with it read every engine edge as before (``bc_*`` hold of ``u_engine_sw`` 96.6 ps in the view against 75.5 ps flat, on the routed top of that run).
+So ``write_timing_model`` leaves on-chip variation out of the arcs inside the view, while the top's derate reaches only its delay arcs, not the setup and hold constraints that hold the engine's own clock insertion.
+The difference stays listed as open; a view with the variation folded into its constraint arcs, or timing the edges flat, would close it.

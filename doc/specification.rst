@@ -1437,8 +1437,22 @@ ECO on the routed top
 
 - slew repair of what the extraction shows beyond the estimate, with repeaters of ``BUFx4`` and larger, since a repeater beside an engine lands at the nearest free row;
 - setup repair with 5 ps of margin and hold repair with 15 ps (at most 10% new buffers), because flat timing reads the top's hold up to 8 ps worse than the top alone;
-- the wires taken off the nets whose pins changed or whose cells were moved or resized, and those nets routed again, with the straight guides of the cluster bus and the H-tree set again, while every other net keeps the route that the repair timed. In the sixth call of run r14 the ECO routed every net again, as the engine's ECO does, and a scan hop that it had not touched came back from 13.1 to 8.0 fF, so hold at TT fell from the repair's 15.0 ps to 4.2 ps;
-- the routed result extracted once more (``eco_final.spef``) and timed one corner a session by ``flow/btag_top/eco_check.tcl``, which stops the flow when setup or hold at a corner reads more than 4 ps worse than the repair's own figure there (``reports/eco_repair.txt``). On the routed top of run r13 the check read hold -6.4 ps at FF, as sign-off did, and stopped.
+- every signal wire taken off and the block routed again from its guides, with the straight guides of the cluster bus and the H-tree set again, as the engine's ECO does;
+- hold on the routed result lifted by threshold-voltage swaps (``flow/btag_top/eco_hold.tcl``), described below;
+- the routed result timed one corner a session by ``flow/btag_top/eco_check.tcl``, which stops the flow when setup or hold at a corner reads more than 4 ps worse than the last repair's own figure there (``reports/eco_repair.txt``). On the routed top of run r13 the check read hold -6.4 ps at FF, as sign-off did, and stopped.
+
+Routing every net again moves the hold of nets that the repair did not touch.
+In the sixth call of run r14 a scan hop into ``u_bcast_pipe/beat_data[63]/SI`` kept its 58 um of wire but came back from 13.1 to 8.0 fF, so its hold fell from 21.4 ps to 4.2 ps at TT and to -1.3 ps at SS, and the check stopped the stage.
+Keeping the wires of the unchanged nets and routing only the 6,214 changed ones did not serve on this machine:
+
+- with the extraction in the ECO's session, the router read 474,752 violations on the kept wires, broke 210 nets and stopped (run r14, seventh call);
+- with the extraction in a session of its own (a trial on the routed database of run r14's sixth call), the router came to 284 violations in two passes and stopped on a pin without access point (``DRT-1231`` on ``u_bcast_pipe/beat_data[115]$_DFF_P_/SE``); with that pin's net (``net1666``) taken off and the router started again in the same session, it settled at 288 violations that it no longer worked on, each pass taking 2 s, and stopped on a broken net (``DRT-0206``).
+
+So the ECO routes every net again, and ``eco_hold.tcl`` then reads the routed database with the wires extracted after that routing (``eco_final.spef``), SS, TT and FF loaded, and lifts every hold endpoint under 3 ps at any corner by giving one cell of its data path the next slower threshold voltage (SLVT to LVT, LVT to RVT).
+The three flavours of a cell share footprint and pins, and differ in the LEF only in their implant layers, so no cell moves, no wire changes and the extracted wires stay those of the database.
+A swap stands only while the worst setup through the cell's output stays at least 10 ps at every corner; the cells nearest the endpoint are tried first and the launching register last.
+Its figures after the swaps replace the routing repair's in ``reports/eco_repair.txt`` (those are kept in ``reports/eco_repair_routing.txt``), and ``eco_check.tcl`` holds the same wires to them one corner a session.
+On the stopped ECO database of run r14's sixth call it swapped three cells (the launching register of the scan hop above, and two cluster-bus input buffers ``input6170`` and ``input6182``), and hold went from -1.3, 4.2 and 1.2 ps to 10.1, 11.5 and 5.1 ps at SS, TT and FF; the one-corner checks then read 10.1, 11.5 and 6.0 ps and passed (a trial, not a stage of a make call).
 
 Clock tree
 ----------
