@@ -121,10 +121,12 @@ Checks of the views
 The engine's LEF was held to its GDS and final database by ``make check-abstract`` on the engine of run r14, and it passed.
 Its SIZE, the die and the GDS cell all measure 107.136 x 140.400 um.
 The 423 pins match the database's terminals in direction, use and shape (421 signal pins on M4, the supply straps on M5), the obstruction covers M1 to M5 and every shape of those layers outside the pins, and no shape lies on M6 to M9, so the top can route M6 and M7 over the engine.
-The top's LEF has a check of the same kind (``make check-abstract-top``), which has not yet run on a routed top.
+The top's LEF has a check of the same kind (``make check-abstract-top``), run on the routed top of run r15 (call 2): it passed in 447 s at a peak of 4.6 GB.
+The LEF SIZE, the database and the GDS cell all measure 274.320 x 308.610 um; the 1,690 pins (662 signal pins on M5, the 1,026 cluster-bus pins on M6, the supply pins on M1, M2, M8 and M9) match the database's terminals; the obstruction covers M1 to M9 and every GDS shape outside the pins, the engines' LEF shapes and the SRAMs' included.
+Its fault case (``make check-abstract-top-fault``), the LEF without ``clu_in_data[0]``, failed with ``FAIL pins: terminal clu_in_data[0] has no LEF pin``.
 
 The top was timed with the engine's Liberty views and set against flat timing with both levels' SPEFs, at every interface of the four copies (``model_edges`` in ``make flat-timing``).
-On a copy of the top's ECO database of run r14, the views read the engine edges better than flat timing does:
+On a copy of the top's ECO database of run r14, the views read the engine edges better than flat timing does; ``make flat-timing`` in run r15 (call 2) read the same largest differences (hold 21.0 ps at SS and 11.0 ps at FF, setup 83.5 ps at SS and 87.1 ps at FF):
 
 .. list-table::
    :header-rows: 1

@@ -1452,7 +1452,8 @@ So the ECO routes every net again, and ``eco_hold.tcl`` then reads the routed da
 The three flavours of a cell share footprint and pins, and differ in the LEF only in their implant layers, so no cell moves, no wire changes and the extracted wires stay those of the database.
 A swap stands only while the worst setup through the cell's output stays at least 10 ps at every corner; the cells nearest the endpoint are tried first and the launching register last.
 Its figures after the swaps replace the routing repair's in ``reports/eco_repair.txt`` (those are kept in ``reports/eco_repair_routing.txt``), and ``eco_check.tcl`` holds the same wires to them one corner a session.
-On the stopped ECO database of run r14's sixth call it swapped three cells (the launching register of the scan hop above, and two cluster-bus input buffers ``input6170`` and ``input6182``), and hold went from -1.3, 4.2 and 1.2 ps to 10.1, 11.5 and 5.1 ps at SS, TT and FF; the one-corner checks then read 10.1, 11.5 and 6.0 ps and passed (a trial, not a stage of a make call).
+On the stopped ECO database of run r14's sixth call it swapped three cells (the launching register of the scan hop above, and two cluster-bus input buffers ``input6170`` and ``input6182``), and hold went from -1.3, 4.2 and 1.2 ps to 10.1, 11.5 and 5.1 ps at SS, TT and FF; the one-corner checks then read 10.1, 11.5 and 6.0 ps and passed.
+The stage gave the same figures in run r15 (call 2 of ``make signoff``), whose sign-off read hold +10.1, +11.5 and +6.0 ps at SS, TT and FF and passed.
 
 Clock tree
 ----------

@@ -81,8 +81,61 @@ The step's setup guard (10 ps through the swapped cell's output at every corner)
 Top sign-off
 ------------
 
-At this commit the top's sign-off run of call 2 had passed every check that had ended (slack, electrical, lvs, equiv, gatesim, ir and the rest), with DRC and mutants still running, and the project's checks of phase 3 had not started.
-Their results are added when the call ends.
+The top's sign-off run of call 2::
+
+   PASS  electrical   13 of 13 items passed, 522 s
+   PASS  slack        36 of 36 items passed, 524 s
+   PASS  lvs          7 of 7 items passed, 684 s
+   PASS  ir           2 of 2 items passed, 2299 s
+   PASS  gatesim      20 of 20 items passed, 2724 s
+   PASS  mutants      2 of 2 items passed, 5403 s
+   PASS  drc          3 of 3 items passed, 5967 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS btag_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off's reports)
+     - r14, call 6 ECO database (by hand)
+     - r15, call 2
+   * - setup at SS, func
+     - +24.6 ps
+     - +24.6 ps
+   * - hold at SS, TT, FF
+     - -1.3, +4.2, +2.1 ps
+     - +10.1, +11.5, +6.0 ps
+   * - worst hold endpoint at SS
+     - ``u_bcast_pipe/beat_data[63]/SI``
+     - ``u_bcast_pipe/read_data_q[60]/SI``, a scan hop from ``u_seed_queue``
+   * - worst slew at SS
+     - 286.3 ps at ``output7059/A``
+     - 286.3 ps at ``output7059/A`` (limit 320)
+   * - IR drop, VDD and VSS
+     - not run
+     - 1.35% and 1.49% (engine 0.47%)
+   * - die
+     - 84,657.9 um2
+     - 84,657.9 um2 (locked 84,700)
+
+``runs/signoff.csv`` was renewed by both sign-off runs (``--record``); the engine's figures came out unchanged.
+
+Checks of the project
+---------------------
+
+The third part of ``make signoff`` ran ``make -k flat-timing targets scan-shift four-state bus-routes clock-layers check-abstract``:
+
+- ``flat-timing``: 102 passed, 6 open, 0 failed. Setup +9.1 ps at SS (func), hold +5.7 ps at SS and +5.4 ps at FF, insertion 478.1 ps, skew 91.7 ps at SS and 74.2 ps at FF, tap spread 16.2 ps at SS and 9.7 ps at FF, hold across every engine edge at least +21.0 ps, hold buffers 6.54% of the flat standard-cell area. The six open lines are ``model_edges`` (listed in ``signoff/pending``), at most 83.5 ps at SS and 87.1 ps at FF, both setup at ``scan_*`` of ``u_engine_nw``. Excerpts are in ``r15_flat_timing.txt``, and ``doc/engine_edges.rst`` was generated again from these reports.
+- ``targets``: 5 passed (hold buffers 6.54%, SLVT 20.45%, both plain channels 10.8 um, engine starting utilization 53.79%).
+- ``scan-shift``: 147 chains passed (24 of the engine, 123 of the top).
+- ``four-state``: 6 passed.
+- ``clock-layers``: the 14 H-tree nets 734.0 um, 96.9% on M6 and M7; the 291 upper register-tree nets 6,091.4 um, 89.5% on M6 and M7.
+- ``check-abstract``: the engine's LEF passed against its GDS and database.
+- ``bus-routes``: **failed**. 1,025 of the 1,026 cluster-bus port nets run within 1.15 times their straight distance plus 5 um; ``clu_in_data[17]`` runs 19.9 um against 12.4 um straight (limit 19.3 um), on M3 to M7 with 23 vias, to its port buffer ``input6037``. The ECO routes every net again, and this short net came back with a jog over five layers, as in run r14's sixth call. Its slew is inside the limit (the electrical check passed), but the check fails, so ``make signoff`` ended with ``Error 1``.
+
+So both levels are at SIGNOFF PASS from one ``make signoff`` call, and the project's checks pass except ``bus-routes`` on one net.
+Holding that net to its straight guide through the ECO's routing needs another ECO stage run and sign-off (about three hours), which did not fit in this session.
 
 The top's LEF against its GDS and database
 ------------------------------------------

@@ -158,5 +158,15 @@ Hold is not judged before the clock tree.
      - 0
      - engine 40,648 cells, SIGNOFF PASS; top slew met (286.3 ps worst), 1,025 of 1,026 bus nets straight
      - ``r14_clean_signoff.rst``
+   * - r15
+     - both
+     - ECO hold step by threshold-voltage swaps on the final wires; make signoff from a clean checkout (call 2 at 1e25c89): both levels signed off
+     - +9.1 (engine and flat); top +24.6
+     - 0
+     - +10.1 (top, SS), +6.0 (top, FF); flat +5.7 (SS), +5.4 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS cone_engine (28) and btag_top (29); IR 1.49%; bus-routes fails on one net (clu_in_data[17], 0.6 um over)
+     - ``r15_signoff.rst``
 
-Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r14) and ``btag_top_routed.png`` (r13); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.
+Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` and ``btag_top_routed.png`` (r15, call 2); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.

@@ -7,13 +7,12 @@ The top `btag_top` holds the spine, the event store and the four stations of the
 
 ![btag_top routed](runs/btag_top_routed.png)
 
-The design is **not signed off**.
-Run r14 rebuilt both levels from the frozen RTL by `make signoff` in a clean checkout, with the top's clock edits moved ahead of global route, the cluster-bus port nets and the H-tree held straight by routing guides, and a timing check that ends the top's ECO.
-In its sixth call (commit edc45e1) the engine's sign-off passed, **SIGNOFF PASS cone_engine, 28 checks**, with its die inside the locked outline.
-The top's ECO stage then stopped on its own check: routing every net again had moved an untouched scan hop's hold from 21.4 ps to 4.2 ps at TT, against the repair's 15.0 ps.
-Keeping the wires of unchanged nets (seventh call) crashed the router, because the ECO extracts in the same session, and the flow was set back to that of the sixth call.
-Sign-off's slack and electrical checks, run by hand on the stopped ECO database, read the electrical check met (worst slew 286.3 ps at SS, against 625.6 ps in run r13) and one hold endpoint at -1.3 ps at SS, the same scan hop; the top's last complete sign-off remains that of run r13.
-The table below gives the figures, and `signoff/pending` lists each open item.
+Both levels are signed off: **SIGNOFF PASS cone_engine** (28 checks) and **SIGNOFF PASS btag_top** (29 checks), from one `make signoff` in a clean checkout (run r15, call 2, commit 1e25c89).
+That call took up the stages of a first call at commit 4986105, which was stopped by hand after the engine's views to take the top ECO's new hold step; every stage from the top's clock tree on, and both sign-off runs, ran in call 2.
+The top's ECO routes every net again after its repair and then lifts the few hold endpoints that the new wires leave short by threshold-voltage swaps, which change no wire (three cells in run r15); hold at sign-off reads +10.1, +11.5 and +6.0 ps at SS, TT and FF.
+The project's own checks in the same call passed (flat timing at SS, TT and FF in both modes, the layout targets, the scan shift of every chain, the four-state reset run, the clock nets by layer and the engine's LEF), except one:
+`make bus-routes` fails on one cluster-bus port net, `clu_in_data[17]`, 19.9 um against 12.4 um straight, 0.6 um over its limit of 1.15 times the straight distance plus 5 um, after the ECO's routing of every net; its slew is well inside the limit.
+So `make signoff` ended with an error, and the closure is not complete; `signoff/pending` lists the engine views' difference from flat timing (`model_edges`), and the README's open items list both.
 
 **RTL freeze is declared at commit fc25c87.**
 Its last RTL changes make the assertions of both levels wait for eight reset edges, because gate-level runs from random starts stopped on them (run r12).
@@ -25,28 +24,28 @@ Figures come from the runs in `runs/`.
 Runs r01 to r06 were made on the RTL and scripts of commit de582bb, r07 on commit 39ad59d, and r08 to r10 on the RTL of commit 4811595 with the scripts of commit 78cd8d5 and the one-off database edits that run r09 describes.
 Run r11 is an estimate on the placed top of r09 with the grid of commit 37d5c6d, and run r12 built the layouts of the RTL before the freeze.
 Run r13 built both levels from the frozen RTL: the engine from commit 644ea31, the top from commit 638a6db; the top's sign-off ran at commit 205437b.
-Run r14's sixth call built both levels at commit edc45e1 and signed off the engine, whose stages no later commit changes; the flow of the present commit is that of edc45e1.
-Figures marked "by hand" come from runs on a copy of that call's top ECO database, which the ECO's own check stopped: flat timing with `scripts/flat_timing.sh` of commit 351421f, and sign-off's slack and electrical checks.
+Run r14's sixth call built both levels at commit edc45e1 and signed off the engine.
+Run r15 built and signed off both levels by `make signoff` at commit 1e25c89 (call 2), and every r15 figure below comes from that call; later commits change only documents and run records.
 Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | engine setup +9.1 ps (signed off); top +24.6 ps, flat +9.1 ps (by hand) | r14 |
+| clock | 1.0 GHz at SS | engine setup +9.1 ps, top +24.6 ps (both signed off); flat +9.1 ps | r15 |
 | throughput | one 256-track, 16-jet event per 300 cycles | 257 cycles (bench `workload`) | r04, r13 |
 | read to engine port | at most 4 cycles, equal | 4, equal (RTL assertion) | bench |
 | last match to score | at most 16 cycles without conflicts | 12 by the stage count, at most 16 asserted in the RTL | bench |
 | cells | about 115,000 (an estimate; the locked ceilings are 50,000 an engine and 30,000 for the spine) | 196,483 placed (engines 40,648 each, spine 33,891), 153,332 logic cells; the planned size is corrected to these, see the specification's Cell count section | r13 |
-| SLVT share | at most 32% of cells | 20.6% flat | r13 |
+| SLVT share | at most 32% of cells | 20.45% flat | r15 |
 | engine starting utilization | 54% | 53.8% | r13 |
 | plain channels between engines | at most 12 um | 10.8 um | r13 |
 | scan chains | at most 300 flops | engine 230, spine 266 | r02, r03 |
 | coverage | 90% of lines and branches | engine 98.5% and 98.6%, top 99.2% and 99.3% | r13 |
-| insertion delay | at most 595 ps | 478.1 ps at SS (flat, with 5% derate, by hand) | r14 |
-| skew across the hierarchy | at most 100 ps | 91.7 ps at SS, 74.2 ps at FF (flat, by hand) | r14 |
-| spread of the four engine taps | within 20 ps | 16.2 ps at SS, 9.7 ps at FF (flat, by hand) | r14 |
-| hold buffers | under 10% of cell area | 6.5% of the flat standard-cell area (24,546 buffers, Liberty areas, by hand) | r14 |
-| static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.47%; top 1.38% VDD, 1.49% VSS | r13 |
-| flat timing with parasitics | met | setup +9.1 ps at SS; hold -1.3 ps at SS (one scan hop in the top) and +1.9 ps at FF; hold across the engine edges at least +21.0 ps (by hand) | r14, open |
+| insertion delay | at most 595 ps | 478.1 ps at SS (flat, with 5% derate) | r15 |
+| skew across the hierarchy | at most 100 ps | 91.7 ps at SS, 74.2 ps at FF (flat) | r15 |
+| spread of the four engine taps | within 20 ps | 16.2 ps at SS, 9.7 ps at FF (flat) | r15 |
+| hold buffers | under 10% of cell area | 6.54% of the flat standard-cell area (24,546 buffers, Liberty areas) | r15 |
+| static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.47%; top 1.35% VDD, 1.49% VSS | r15 |
+| flat timing with parasitics | met | setup +9.1 ps at SS, hold +5.7 ps at SS and +5.4 ps at FF; hold across the engine edges at least +21.0 ps | r15 |
 
 ## What is closed and what is open
 
@@ -54,17 +53,20 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - the specification, the interface note and the design review table
   - the RTL of both levels, frozen at commit fc25c87, the reference model and the testbench
   - mutants and coverage of both levels, in CI
-  - the engine to GDS with its grid, clock tree, routing and ECO stages, signed off from the frozen RTL inside the locked outline (r14, sixth call)
-  - the top's scripted H-tree, routing, ECO and GDS with the engines merged, and its DRC, LVS, equivalence, gate-level simulation, clocks and IR drop (r13)
-  - the top's electrical check: no pin over the slew limit at any corner on run r14's ECO database, by sign-off's own check run by hand
-  - the cluster-bus port nets and the H-tree on straight guides: in run r14 every one of the 1,026 port nets runs within 1.15 times its straight distance plus 5 um, and the H-tree's trunk, centre and legs lie 97.6% to 99.7% on M6 and M7
-  - the scan shift through all 147 chain copies of both placed levels, and the four-state reset simulation of the top
-  - hand-off views of both levels (`make handoff`), the bump pattern of the IR run, flat timing and the layout targets (`make flat-timing targets`), and the check of the engine's LEF against its GDS and database (`make check-abstract`)
-- Open, each listed in `signoff/pending` with its figure:
-  - the top's hold on one scan hop, -1.3 ps at SS on the stopped ECO database of run r14, with flat hold on the same hop; the ECO routes every net again, which moves untouched nets by up to 17 ps of hold; keeping the other nets' wires failed while the ECO extracted in its own session, and a trial without that extraction kept them until a pin without access point (run r14, Next steps)
-  - a clean `make signoff` with both levels at SIGNOFF PASS, which run r14 did not reach
-  - the engine's Liberty views against flat timing (`model_edges`): they read hold at the engine edges up to 21 ps better at SS and 11 ps at FF, and setup at the scan pins up to 84 ps better
-  - the check of the top's LEF (`make check-abstract-top`), written and not yet run on a routed top
+  - both levels to GDS from the frozen RTL inside the locked outline, each signed off by `make signoff` in a clean checkout (run r15, call 2): SIGNOFF PASS cone_engine (28 checks) and SIGNOFF PASS btag_top (29 checks)
+  - the top's hold on its final wires (the ECO's threshold-voltage step), and its electrical check (worst slew 286.3 ps at SS against 320)
+  - flat timing across both levels at SS, TT and FF in both modes, the layout targets, the scan shift of every chain, the four-state reset run, the H-tree and upper clock nets on M6 and M7 (96.9% and 89.5%), and the LEF checks of the engine and of the routed top (`make check-abstract`, `make check-abstract-top`)
+  - hand-off views of both levels (`make handoff`) and release 1.0 (below)
+- Open:
+  - `make bus-routes` fails on one cluster-bus port net, `clu_in_data[17]`, 19.9 um against 12.4 um straight (limit 19.3 um), routed on six layers with 23 vias by the ECO's routing of every net; the other 1,025 nets pass, and so `make signoff` ended with an error (run r15)
+  - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): they read hold at the engine edges up to 21 ps better at SS and 11 ps at FF, and setup at the scan pins up to 87 ps better, because `write_timing_model` leaves the derates out of the view (a trial on run r14's engine); sign-off times the top with these views, so flat timing is the reference at the engine edges, where it reads every edge met with at least 21.0 ps of hold
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0` on the commit that records run r15.
+Its flow is that of commit 1e25c89, which built both signed-off databases; the commits after it change only documents and run records.
+Nothing built is committed: `make signoff` rebuilds both levels, their sign-off runs and the project's checks from the repository (about five hours on 15 cores), and `make handoff` writes the hand-off views into `build/handoff/` (`doc/integration.rst` lists each view, its make target and its check).
+The release carries the two open items above: one port net 0.6 um over the project's own detour limit, and the engine views' optimism against flat timing.
 
 ## Building and testing
 
