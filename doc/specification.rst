@@ -1607,6 +1607,39 @@ Budget
 The estimates rest on the placed floorplan only.
 Flat timing of the routed design (run r13) gives 224 ps from the pin to the engine taps at SS after the ECO's tap balance, 474.6 ps of insertion to the latest flop, 92.6 ps of skew and 0.6 ps of tap spread, with hold across every engine edge met (+30.7 ps at SS, +19.3 ps at FF).
 Before the balance the routed taps were 24.8 ps apart, the west ones late, as in run r10 (37.8 ps).
+As built in run r15 (call 2 of ``make signoff``, ``make flat-timing`` with both levels' SPEFs), the taps (the input of each engine's first clock buffer, ``clkbuf_0_clk/A``) arrive at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``u_engine_nw``
+     - ``u_engine_ne``
+     - ``u_engine_sw``
+     - ``u_engine_se``
+     - tap spread
+     - insertion (latest flop)
+     - skew
+   * - SS
+     - 230.5 ps
+     - 217.5 ps
+     - 214.2 ps
+     - 225.5 ps
+     - 16.2 ps
+     - 478.1 ps
+     - 91.7 ps
+   * - FF
+     - 146.4 ps
+     - 136.7 ps
+     - 136.8 ps
+     - 144.9 ps
+     - 9.7 ps
+     - 303.3 ps
+     - 74.2 ps
+
+The balance stage held the taps within 1.1 ps on its global route (191.4, 190.4, 191.5 and 190.9 ps at SS); after detailed routing and the ECO's routing of every net, with extracted wires, the north taps read later than the south ones by up to 16.2 ps, within the 20 ps target.
+The spread has not been traced to single nets; the north legs carry about twice the wire of the south legs, and the extraction reads their coupling, which the global route's estimate does not.
+The H-tree's wire by layer in run r15 equals that of run r14 above (14 nets, 734.0 um, 96.9% on M6 and M7).
 In run r12 the skew ran from the port register ``u_track_ingress/in_last_q`` (387.1 ps) to ``u_port_nw/cfg_valid`` (490.1 ps), 3 ps over its target; the ECO now delays that register's clock (run r13: 381.9 to 474.6 ps).
 
 Power and IR drop
