@@ -1638,7 +1638,7 @@ As built in run r15 (call 2 of ``make signoff``, ``make flat-timing`` with both 
      - 74.2 ps
 
 The balance stage held the taps within 1.1 ps on its global route (191.4, 190.4, 191.5 and 190.9 ps at SS); after detailed routing and the ECO's routing of every net, with extracted wires, the north taps read later than the south ones by up to 16.2 ps, within the 20 ps target.
-The spread has not been traced to single nets; the north legs carry about twice the wire of the south legs, and the extraction reads their coupling, which the global route's estimate does not.
+The spread has not been traced to single nets. A likely cause, not confirmed, is that the north legs carry about twice the wire of the south legs and the extraction reads their coupling, which the global route's estimate does not.
 The H-tree's wire by layer in run r15 equals that of run r14 above (14 nets, 734.0 um, 96.9% on M6 and M7).
 In run r12 the skew ran from the port register ``u_track_ingress/in_last_q`` (387.1 ps) to ``u_port_nw/cfg_valid`` (490.1 ps), 3 ps over its target; the ECO now delays that register's clock (run r13: 381.9 to 474.6 ps).
 
