@@ -134,6 +134,10 @@ The third part of ``make signoff`` ran ``make -k flat-timing targets scan-shift 
 - ``check-abstract``: the engine's LEF passed against its GDS and database.
 - ``bus-routes``: **failed**. 1,025 of the 1,026 cluster-bus port nets run within 1.15 times their straight distance plus 5 um; ``clu_in_data[17]`` runs 19.9 um against 12.4 um straight (limit 19.3 um), on M3 to M7 with 23 vias, to its port buffer ``input6037``. The ECO routes every net again, and this short net came back with a jog over five layers, as in run r14's sixth call. Its slew is inside the limit (the electrical check passed), but the check fails, so ``make signoff`` ended with ``Error 1``.
 
+The same script on the call's routed database, before the ECO, passes all 1,026 nets; there ``clu_in_data[17]`` ran 14.3 um (0.7 on M2, 6.8 on M3, 2.8 on M5, 1.8 on M6, 2.1 on M7, 17 vias).
+The net is one of the shortest (its pin lies 12.4 um from its buffer), so its straight guide is little more than the drop at the buffer, and the router's second pass over the whole block put 5.6 um more on M6 and M7 and 6 more vias.
+Run r14's sixth call gave the same 19.9 um after its ECO.
+
 So both levels are at SIGNOFF PASS from one ``make signoff`` call, and the project's checks pass except ``bus-routes`` on one net.
 Holding that net to its straight guide through the ECO's routing needs another ECO stage run and sign-off (about three hours), which did not fit in this session.
 
