@@ -198,6 +198,14 @@ This changes nothing in ``func``, where no condition is true, and every figure c
      - Liberty area of the cells named ``hold*`` in the top and in every engine copy, over the area of all standard cells of the netlists (the SRAMs left out)
      - under 10%
      - ``flat_hold_buffers``
+   * - slew across the levels
+     - pins over their Liberty max_transition (``report_check_types -max_slew``), the cells inside every engine copy included, where the top's wires drive them
+     - none
+     - ``flat_slew``
+   * - capacitance across the levels
+     - pins over their Liberty max_capacitance, likewise
+     - none
+     - ``flat_capacitance``
    * - engine view against flat timing
      - for each interface of each engine copy (``bc_*``, ``seed_*``, ``score_*``, ``cfg_*``, ``rst_n``, ``scan_*``), the worst setup and hold slack of the model session (paths to the view's input pins and through its output pins) less that of the flat session (paths through the same pins)
      - at most 10 ps
@@ -231,6 +239,8 @@ Every session writes ``build/checks/flat/timing/MODE_CORNER.txt``, one figure a 
      - one line per engine
    * - ``hold_buffers COUNT AREA TOTAL SHARE``
      - hold buffers, their area and the area of all cells in um2, and the share in percent
+   * - ``slew_violations COUNT [SLACK PIN]``, ``capacitance_violations COUNT [SLACK PIN]``
+     - pins over their cell's limit and the worst of them (slack in ps or fF); the count must equal the timer's own (``sta::max_slew_violation_count``), since the report is read from a file
    * - ``edge_hold INSTANCE input|output SLACK``, ``edge_setup INSTANCE input|output SLACK``
      - two lines of each per engine
    * - ``interface INSTANCE GROUP SETUP HOLD``
@@ -382,6 +392,9 @@ Bad inputs
    * - flat timing
      - ``tests/cases/optimistic_model.sed``, the model's hold at ``bc_*`` of ``u_engine_ne`` 14 ps better than flat
      - ``model_edges`` fails
+   * - flat timing
+     - ``tests/cases/slow_engine_input.sed``, one hold buffer inside ``u_engine_nw`` 406.2 ps over its slew limit
+     - ``flat_slew`` fails
    * - flat timing
      - a missing engine SPEF
      - fails on its inputs before ``sta`` starts

@@ -11,9 +11,10 @@ flat-timing: $(ENGINE_BUILD)/views/cone_engine.lef $(TOP_BUILD)/final.odb
 
 # The check must reject a report with a garbled figure, a report that lacks a tap, a report
 # without its worst paths, a tap spread over its limit unless it is pending, an engine view that
-# reads hold better than flat timing, a missing SPEF and an engine SPEF that lacks nets. A clean
+# reads hold better than flat timing, a cell inside an engine over its slew limit, a missing SPEF
+# and an engine SPEF that lacks nets. A clean
 # report must pass first, so that each rejection is the fault's own.
-FLAT_CASES := clean garbled no_tap no_paths wide_taps optimistic_model
+FLAT_CASES := clean garbled no_tap no_paths wide_taps optimistic_model slow_engine_input
 flat_report = RUN_STA=0 MODES=func CORNERS=SS PENDING=$(2) WORK=$(MEASURE_FAULT)/timing_$(1) \
   scripts/flat_timing.sh > $(MEASURE_FAULT)/timing_$(1)$(3).log
 
@@ -44,6 +45,11 @@ flat-timing-fault: $(ENGINE_BUILD)/views/cone_engine.lef $(TOP_BUILD)/final.odb
 	if $(call flat_report,optimistic_model,/dev/null); then \
 	  echo "the flat timing check passed an engine view 14 ps better than flat"; exit 1; fi
 	grep -q "^FAIL func SS model_edges: the engine view reads at most 14.0 ps better" $(MEASURE_FAULT)/timing_optimistic_model.log
+	sed -i -f tests/cases/slow_engine_input.sed $(MEASURE_FAULT)/timing_slow_engine_input/func_SS.txt
+	if $(call flat_report,slow_engine_input,/dev/null); then \
+	  echo "the flat timing check passed a cell inside an engine over its slew limit"; exit 1; fi
+	grep -q "^FAIL func SS flat_slew: 1 pins over their cell's max slew, the worst u_engine_nw/hold3511/A (slack -406.2 ps)" \
+	  $(MEASURE_FAULT)/timing_slow_engine_input.log
 	if ENGINE_SPEF_FF=$(MEASURE_FAULT)/absent.spef MODES=func CORNERS=SS WORK=$(MEASURE_FAULT)/timing_absent \
 	  scripts/flat_timing.sh > $(MEASURE_FAULT)/timing_absent.log; then \
 	  echo "the flat timing check ran without an engine SPEF"; exit 1; fi

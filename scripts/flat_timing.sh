@@ -149,6 +149,9 @@ for mode in $modes; do
       elif [[ $line =~ ^(insertion_max|insertion_min)\ (-?[0-9]+\.[0-9])\ (.+)$ ]]; then
         figure[${BASH_REMATCH[1]}]=${BASH_REMATCH[2]}
         figure[${BASH_REMATCH[1]}_pin]=${BASH_REMATCH[3]}
+      elif [[ $line =~ ^(slew|capacitance)_violations\ ([0-9]+)(\ (-?[0-9]+\.[0-9])\ (.+))?$ ]]; then
+        figure[${BASH_REMATCH[1]}_violations]=${BASH_REMATCH[2]}
+        figure[${BASH_REMATCH[1]}_worst]="${BASH_REMATCH[4]} ${BASH_REMATCH[5]}"
       elif [[ $line =~ ^unannotated\ ([A-Za-z0-9_]+)\ ([0-9]+)$ ]]; then
         unannotated[${BASH_REMATCH[1]}]=${BASH_REMATCH[2]}
       elif [[ $line =~ ^tap\ ([A-Za-z0-9_]+)\ (-?[0-9]+\.[0-9])\ (.+)$ ]]; then
@@ -168,7 +171,7 @@ for mode in $modes; do
     done < "$file"
 
     required="engines registers unclocked setup_wns setup_tns hold_wns hold_tns insertion_max insertion_min skew"
-    required="$required tap_spread hold_buffers end"
+    required="$required tap_spread hold_buffers slew_violations capacitance_violations end"
     complete=1
     for key in $required; do
       if [ -z "${figure[$key]:-}" ]; then
@@ -260,6 +263,17 @@ for mode in $modes; do
     read -r count area total <<< "${figure[hold_buffers]}"
     target flat_hold_buffers "$name" "$(compare "${figure[hold_share]}" '<' $max_hold_buffers)" \
       "$count hold buffers, $area of $total um2 (${figure[hold_share]}%), limit $max_hold_buffers%"
+
+    for check in slew capacitance; do
+      count=${figure[${check}_violations]}
+      read -r slack pin <<< "${figure[${check}_worst]}"
+      if [ "$count" = 0 ]; then
+        text="no pin over its cell's max $check, engines' cells included"
+      else
+        text="$count pins over their cell's max $check, the worst $pin (slack $slack $([ $check = slew ] && echo ps || echo fF))"
+      fi
+      target flat_$check "$name" "$(compare "$count" '==' 0)" "$text"
+    done
 
     # Every interface of every copy must be timed, and the scan ports in the shift mode only.
     untimed=""

@@ -234,6 +234,41 @@ foreach engine $engines {
 set taps [lsort -real $taps]
 puts $report [format "tap_spread %.1f" [expr {[lindex $taps end] - [lindex $taps 0]}]]
 
+# SLEW AND CAPACITANCE ACROSS THE LEVELS
+# Each level's sign-off checks the pins of its own cells, and the top reads an engine by its view,
+# so the slew that a top wire brings to a cell inside an engine is read only here. The limits are
+# the cells' own (Liberty max_transition and max_capacitance). Each line gives the number of
+# violating pins and the worst one with its slack.
+# The report goes through a file, since with_output_to_variable catches none of it, and its count
+# must agree with the timer's own count.
+foreach check {slew capacitance} {
+  set file [file rootname $::env(REPORT)]_$check.rpt
+  report_check_types -max_$check -violators -digits 1 > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set count 0
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit value slack]} {
+      incr count
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $pin]
+      }
+    } elseif {[string match *VIOLATED* $line]} {
+      error "unparsed line of report_check_types -max_$check: $line"
+    }
+  }
+  if {$count != [sta::max_${check}_violation_count]} {
+    error "$file lists $count violations, and the timer counts [sta::max_${check}_violation_count]"
+  }
+  if {$count} {
+    puts $report [format "%s_violations %d %.1f %s" $check $count [lindex $worst 0] [lindex $worst 1]]
+  } else {
+    puts $report "${check}_violations 0"
+  }
+}
+
 # ENGINE EDGES
 foreach engine $engines {
   foreach direction {input output} {

@@ -16,8 +16,7 @@ read_spef $views/btag_top_[string tolower $corner].spef
 # TIMING VIEW
 set ::clock_tree_built 1
 read_view_sdc constraints/btag_top.func.sdc $build/final_views_[string tolower $corner].sdc {clk ctl_clk}
-write_timing_model -library_name btag_top_[string tolower $corner] -cell_name btag_top \
-  $views/btag_top_[string tolower $corner].lib
+write_block_view btag_top_[string tolower $corner] btag_top $corner $views/btag_top_[string tolower $corner].lib
 
 # NETLIST AND PHYSICAL VIEW
 # The top routes up to M7 and its mesh reaches M9, so every layer is obstructed.

@@ -14,8 +14,7 @@ estimate_parasitics -placement
 # TIMING VIEW
 # No SRAM lies on a port path, every port being registered.
 read_view_sdc constraints/cone_engine.func.sdc $build/views.sdc clk
-write_timing_model -library_name cone_engine_[string tolower $corner] -cell_name cone_engine \
-  $views/cone_engine_[string tolower $corner].lib
+write_block_view cone_engine_[string tolower $corner] cone_engine $corner $views/cone_engine_[string tolower $corner].lib
 
 # PHYSICAL VIEW
 # The engine routes M1 to M5 and its grid ends on M5, so those layers are the only ones occupied

@@ -17,8 +17,7 @@ read_spef $views/cone_engine_[string tolower $corner].spef
 # The clock is propagated through the built tree, so the arcs hold the engine's own insertion delay.
 set ::clock_tree_built 1
 read_view_sdc constraints/cone_engine.func.sdc $build/final_views_[string tolower $corner].sdc clk
-write_timing_model -library_name cone_engine_[string tolower $corner] -cell_name cone_engine \
-  $views/cone_engine_[string tolower $corner].lib
+write_block_view cone_engine_[string tolower $corner] cone_engine $corner $views/cone_engine_[string tolower $corner].lib
 
 # NETLIST AND PHYSICAL VIEW
 # The LEF obstructs M1 to M5 only, so that the top routes M6 and M7 across the engine. The slow
