@@ -26,52 +26,100 @@ proc read_view_sdc {source target clocks} {
 # nor checked the slew that its wires bring to the block's inputs: in run r15 the top drove
 # u_engine_nw/scan_in[13] 258 um up from a buffer at the die's south edge, and flat timing read
 # 726 ps at the hold buffer behind that pin against the cells' 320 ps at SS (18 such cells in the
-# two north engines). Each input pin of the view is given the max_transition of the standard cells
-# at the view's corner (the libraries' default_max_transition), and every cell that an input
-# reaches must be a standard cell, whose pins all carry that limit.
+# two north engines). Each input pin of the view is given the smallest max_transition of the cells
+# that it drives at the view's corner: the standard cells' default_max_transition, or an SRAM's
+# (227 ps, which the engine's clock meets before its tree is built). A bus takes the smallest
+# limit of its bits.
 proc write_block_view {library cell corner path} {
-  global platform
   write_timing_model -library_name $library -cell_name $cell $path
-  set limit [asap7_max_transition $corner]
-  set inputs 0
+  set limits {}
+  set supplies {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" && [$bterm getSigType] ne "CLOCK"} {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      lappend supplies [$bterm getName]
       continue
     }
-    incr inputs
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set limit ""
     foreach iterm [[$bterm getNet] getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isInputSignal] && ![string match *_ASAP7_75t_* $master]} {
-        error "input [$bterm getName] reaches $master, which has no standard cell's slew limit"
+      if {[$iterm isInputSignal]} {
+        set cell_limit [cell_max_transition [[[$iterm getInst] getMaster] getName] $corner]
+        if {$limit eq "" || $cell_limit < $limit} {
+          set limit $cell_limit
+        }
       }
     }
+    # An input that drives no cell (an unused bit) gets no limit.
+    dict set limits [$bterm getName] [expr {$limit eq "" ? "none" : $limit}]
   }
-  if {$inputs == 0} {
+  if {[dict size $limits] == 0} {
     error "no input port in the database"
   }
   set input [open $path]
-  set text [read $input]
+  set lines [split [read $input] "\n"]
   close $input
-  set count [regsub -all -line {^(\s*)direction : input;$} $text "&\n\\1max_transition : $limit;" text]
-  if {$count == 0} {
-    error "no input pin in $path"
+  set text {}
+  set name ""
+  set count 0
+  foreach line $lines {
+    lappend text $line
+    if {[regexp {^\s*(pin|bus)\("([^"]+)"\)\s*\{} $line -> kind name]} {
+      continue
+    }
+    if {[regexp {^(\s*)direction : input;$} $line -> indent] && $name ni $supplies} {
+      set found 0
+      set limit ""
+      dict for {port port_limit} $limits {
+        if {$port eq $name || [string first "$name\[" $port] == 0} {
+          set found 1
+          if {$port_limit ne "none" && ($limit eq "" || $port_limit < $limit)} {
+            set limit $port_limit
+          }
+        }
+      }
+      if {!$found} {
+        error "view pin $name is no input port of the database"
+      }
+      if {$limit ne ""} {
+        lappend text "${indent}max_transition : $limit;"
+        incr count
+      }
+    }
   }
   set output [open $path w]
-  puts -nonewline $output $text
+  puts -nonewline $output [join $text "\n"]
   close $output
-  puts "view: $path, $count input pins and buses given max_transition $limit"
+  puts "view: $path, $count input pins and buses given their cells' max_transition"
 }
 
-# The standard cells' default_max_transition at a corner, in the library's time unit (ps).
-proc asap7_max_transition {corner} {
-  global platform
-  set input [open $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz rb]
-  set text [zlib gunzip [read $input]]
-  close $input
-  if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit]} {
-    error "no default_max_transition in the $corner INVBUF library"
+# The default_max_transition of a cell's library at a corner, in ps: a standard cell's from the
+# corner's INVBUF library, an SRAM's from its own.
+proc cell_max_transition {master corner} {
+  global platform cell_limits
+  if {[string match *_ASAP7_75t_* $master]} {
+    set file $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+  } else {
+    set file $platform/lib/NLDM/$master.lib
   }
-  return $limit
+  if {![info exists cell_limits($file)]} {
+    if {![file exists $file]} {
+      error "no Liberty file for $master at $corner"
+    }
+    set input [open $file rb]
+    set text [read $input]
+    close $input
+    if {[string match *.gz $file]} {
+      set text [zlib gunzip $text]
+    }
+    if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit]
+        || ![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+      error "no default_max_transition or time_unit in $file"
+    }
+    set cell_limits($file) [expr {$unit eq "ns" ? $limit * 1000.0 : double($limit)}]
+  }
+  return $cell_limits($file)
 }
 
 # ABSTRACT LEF
