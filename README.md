@@ -14,6 +14,11 @@ The project's own checks in the same call passed (flat timing at SS, TT and FF i
 `make bus-routes` fails on one cluster-bus port net, `clu_in_data[17]`, 19.9 um against 12.4 um straight, 0.6 um over its limit of 1.15 times the straight distance plus 5 um, after the ECO's routing of every net; its slew is well inside the limit.
 So `make signoff` ended with an error, and the closure is not complete; `signoff/pending` lists the engine views' difference from flat timing (`model_edges`), and the README's open items list both.
 
+Since run r15, flat timing also counts the pins over their cells' slew and capacitance limits across both levels (commit 3dd8420).
+On r15's layout it fails at SS: 18 buffers inside the two north engines, behind their `scan_in` pins, see up to 726.2 ps against 320 ps, brought by top wires of up to 258 um from the die's south edge.
+Neither sign-off saw them, because `write_timing_model` gives the engine's view no slew limit on its pins, so the top's repair and its sign-off did not check those pins, and the engine's own sign-off drives its inputs with a buffer.
+The engine's views now carry the limits of the cells behind each input (commit 0feb0d0), and a new `make signoff` call rebuilds the top with them; until it has run, r15's layout is not electrically clean inside the engines.
+
 **RTL freeze is declared at commit fc25c87.**
 Its last RTL changes make the assertions of both levels wait for eight reset edges, because gate-level runs from random starts stopped on them (run r12).
 Run r13 built both levels from it; no RTL has changed since.
@@ -54,11 +59,12 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - the RTL of both levels, frozen at commit fc25c87, the reference model and the testbench
   - mutants and coverage of both levels, in CI
   - both levels to GDS from the frozen RTL inside the locked outline, each signed off by `make signoff` in a clean checkout (run r15, call 2): SIGNOFF PASS cone_engine (28 checks) and SIGNOFF PASS btag_top (29 checks)
-  - the top's hold on its final wires (the ECO's threshold-voltage step), and its electrical check (worst slew 286.3 ps at SS against 320)
+  - the top's hold on its final wires (the ECO's threshold-voltage step), and its electrical check on its own cells (worst slew 286.3 ps at SS against 320)
   - flat timing across both levels at SS, TT and FF in both modes, the layout targets, the scan shift of every chain, the four-state reset run, the H-tree and upper clock nets on M6 and M7 (96.9% and 89.5%), and the LEF checks of the engine and of the routed top (`make check-abstract`, `make check-abstract-top`)
   - hand-off views of both levels (`make handoff`) and release 1.0 (below)
 - Open:
-  - `make bus-routes` fails on one cluster-bus port net, `clu_in_data[17]`, 19.9 um against 12.4 um straight (limit 19.3 um), routed on six layers with 23 vias by the ECO's routing of every net; the other 1,025 nets pass, and so `make signoff` ended with an error (run r15)
+  - slew at the engines' inputs: on r15's layout 18 cells inside the north engines are over their 320 ps limit at SS (worst 726.2 ps at `u_engine_nw/hold3511/A`, behind `scan_in[13]`), found by flat timing's new slew count; the engine views now carry the cells' limits, and the rebuild of the top with them has not finished
+  - `make bus-routes` fails on one cluster-bus port net, `clu_in_data[17]`, 19.9 um against 12.4 um straight (limit 19.3 um), routed on six layers with 23 vias by the ECO's routing of every net; the other 1,025 nets pass, and so `make signoff` ended with an error (run r15). Its guide gave the rise from pin to buffer only M6, a horizontal layer; the 82 port nets that rise more than they run now get M5 and M7 too (commit 0a7e88e), and on r15's routed database the ECO then routed it 13.1 um with 9 vias and all 1,026 nets passed, which the new call must confirm
   - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): they read hold at the engine edges up to 21 ps better at SS and 11 ps at FF, and setup at the scan pins up to 87 ps better, because `write_timing_model` leaves the derates out of the view (a trial on run r14's engine); sign-off times the top with these views, so flat timing is the reference at the engine edges, where it reads every edge met with at least 21.0 ps of hold
 
 ## Release 1.0
