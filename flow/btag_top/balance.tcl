@@ -23,9 +23,10 @@ proc drive {cell} {
 # TAP BALANCE
 # The global router takes some H-tree legs off M6 and M7 onto M4 and M5, which the tree builder
 # cannot foresee: in run r10 the west taps came 30 ps after the east ones, which had been within
-# 1 ps at placement. The leg buffer of every early tap is therefore sized to the cell that brings
-# its tap closest to the latest one. A leg also clocks its engine's port unit, so the hop across
-# the engine edge keeps its balance. The legs of a side share an arm, so a second pass takes up
+# 1 ps at placement. Since run r14 the global-route stage holds those nets to straight guides on M6
+# and M7, so clock_balance.tcl times the taps on straight wires. The leg buffer of every early tap
+# is sized to the cell that brings its tap closest to the latest one. A leg also clocks its
+# engine's port unit, so the hop across the engine edge keeps its balance. The legs of a side share an arm, so a second pass takes up
 # what sizing one leg did to the other.
 proc tap_arrival {quadrant} {
   return [dict get [arrivals [get_pins htree_tap_$quadrant/Y]] ss]

@@ -34,9 +34,21 @@ speed_slow_leaves $register_pins 50.0
 split_slow_nets 17 270.0 ss
 detailed_placement
 
-# TAP BALANCE AND BUS OUTPUT BUFFERS
-# The leg buffers are sized on the global router's estimate, since its choice of layers for the
-# H-tree sets the taps' arrivals, and the cluster-bus output buffers with them (cell swaps only).
+# TAP BALANCE
+# The global-route stage gives the H-tree's trunk, arms and legs straight guides on M6 and M7
+# (htree_guides), so detailed routing runs them straight, and the taps are timed here on straight
+# wires: the placement estimate, with the clock nets at M7's resistance and capacitance. This
+# stage's own global route, which the taps were timed on up to run r15, sent the north-west leg
+# 50 um round through the spine in the first top call of run r16 (38 guides on M6 against 15 in
+# r15), and the stage sized the other three legs down to a tap 34 ps late that the straight leg
+# of detailed routing would not have been.
+set_wire_rc -clock -layer M7
+estimate_parasitics -placement
+balance_taps
+set_asap7_rc
+
+# BUS OUTPUT BUFFERS
+# The cluster-bus output buffers are sized on the global router's estimate (cell swaps only).
 # This route only serves the estimate: the global-route stage routes the block afresh. Run in the
 # global-route stage around its incremental mode, the sizing stopped it on EST-0104 as well.
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -44,7 +56,6 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/balance_congestion.rpt
 estimate_parasitics -global_routing
-balance_taps
 size_bus_outputs 260.0
 detailed_placement
 foreach corner {ss tt ff} {
