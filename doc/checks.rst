@@ -211,7 +211,7 @@ This changes nothing in ``func``, where no condition is true, and every figure c
      - at most 10 ps
      - ``model_edges``
 
-Clock gates are latches and the SRAMs have no register in their views, so only the edge-triggered flops are counted.
+Clock gates are latches and are left out; the edge-triggered registers include the 22 SRAMs' clock pins, whose views are edge-triggered, and those are the earliest (387.4 to 396.2 ps at SS against 403.7 ps for the first flop, run r16).
 Insertion and skew include the 5% derate, so they read about 5% high.
 
 Every session writes ``build/checks/flat/timing/MODE_CORNER.txt``, one figure a line:

@@ -114,6 +114,8 @@ None of them is kept in the repository, so every file below is rebuilt from the 
 
 The Liberty views are written from a copy of the func SDC without its driving cells, because ``write_timing_model`` would count the clock port's driver into every arc.
 Uncertainty and derates are taken out of that copy, since the level above applies its own.
+Each input pin of a view carries a ``max_transition``: the smallest limit of the cells that the input drives at the view's corner, 320 ps for the standard cells and 227 ps for an SRAM (the engine's clock in its placed views).
+``write_timing_model`` writes none, and without them neither the top's repair nor its sign-off checked the slew at the engine's inputs: on the layout of run r15, flat timing read 18 cells inside the two north engines over their limit at SS, the worst ``u_engine_nw/hold3511/A`` at 726.2 ps behind ``scan_in[13]`` (``flat_slew`` in ``make flat-timing``, run r16).
 
 Checks of the views
 -------------------
@@ -151,4 +153,12 @@ The views therefore overstate the margin at the engine edges, and a chip team th
 The views are written with the uncertainty and derates taken out, so the engine's own clock and data paths do not get the 5% derate that the flat run applies.
 Setting the derates again before writing does not change that: in a trial on the engine of run r14, an SS view written with the SDC's derates in force (0.95 early, 1.05 late, 10% on the SRAMs) came out identical to the released one, line for line after its header, and the top timed with it read every engine edge as before (``bc_*`` hold of ``u_engine_sw`` 96.6 ps in the view against 75.5 ps flat, on the routed top of that run).
 So ``write_timing_model`` leaves on-chip variation out of the arcs inside the view, while the top's derate reaches only its delay arcs, not the setup and hold constraints that hold the engine's own clock insertion.
-The difference stays listed as open; a view with the variation folded into its constraint arcs, or timing the edges flat, would close it.
+
+OpenSTA's source of ``write_timing_model`` (``search/MakeTimingModel.cc``) accounts for that and for two more differences:
+
+- it moves the SDC's derating factors aside while it builds the view, and puts them back afterwards;
+- it writes each clock-to-output arc from the late arrival at the output alone, so the top times hold through an engine output on the late path derated by 0.95, where flat timing follows the early path inside the engine: at ``bc_ready`` of ``u_engine_sw`` the view's arc read 323.9 ps in the top's hold path and the flat early path 302.4 ps from the engine's ``clk`` pin, the whole 21.0 ps by which the view read that hold better (95.8 against 74.8 ps, run r15 at SS);
+- each input gets one scalar setup and hold value, timed at the input slew of the view's own session, so a slow slew at the top reads no slower: at ``scan_in[13]`` of ``u_engine_nw`` the top's wire brought 725.9 ps of slew, and the view read that setup at 279.9 ps against 166.0 ps flat (run r15 at SS); 13.7 ps of the difference come from the input budget's reference register, which flat timing picks among the engines' registers too, and the rest from the buffers behind the pin, slower at that slew than in the view's session.
+
+The slew limits on the view's inputs now make the top buffer such nets.
+The other two differences need early and late views (one Liberty file each), which the top's sign-off cannot take, since it reads one view of the engine a corner; they stay listed as open, and flat timing is the reference at the engine edges.

@@ -206,9 +206,9 @@ for mode in $modes; do
 
     # A flop without a clock arrival escapes every figure below, so it is never a pending target.
     if [ "${figure[unclocked]}" = 0 ]; then
-      judge PASS "$name clock" "clk reaches all ${figure[registers]} flops"
+      judge PASS "$name clock" "clk reaches all ${figure[registers]} registers (flops and SRAM clock pins)"
     else
-      judge FAIL "$name clock" "${figure[unclocked]} clk flops have no rising clock arrival, ${figure[registers]} have one"
+      judge FAIL "$name clock" "${figure[unclocked]} clk registers have no rising clock arrival, ${figure[registers]} have one"
     fi
 
     # Parasitics are an input, so a net without them is never a pending target.
@@ -228,7 +228,7 @@ for mode in $modes; do
     target flat_insertion "$name" "$(compare "${figure[insertion_max]}" '<=' $max_insertion)" \
       "insertion ${figure[insertion_max]} ps at ${figure[insertion_max_pin]}, limit $max_insertion ps"
     target flat_skew "$name" "$(compare "${figure[skew]}" '<=' $max_skew)" \
-      "skew ${figure[skew]} ps over ${figure[registers]} clk flops (${figure[insertion_min]} to ${figure[insertion_max]} ps), limit $max_skew ps"
+      "skew ${figure[skew]} ps over ${figure[registers]} clk registers (${figure[insertion_min]} to ${figure[insertion_max]} ps), limit $max_skew ps"
     taps=""
     for engine in $copies; do
       [ -n "${tap[$engine]:-}" ] || continue

@@ -183,7 +183,7 @@ puts $report [format "hold_buffers %d %.1f %.1f %.2f" $hold_count $hold_area $ar
 
 # CLOCK ARRIVAL AT THE REGISTERS
 # Late arrival of the rising edge from the clk port, with the SDC's derates. Clock gates are
-# latches and the SRAMs have no register in their Liberty view, so only the flops are counted.
+# latches and are left out; the SRAMs' clock pins count, since their views are edge-triggered.
 set latest {}
 set earliest {}
 set count 0

@@ -181,8 +181,21 @@ proc speed_slow_leaves {register_pins limit} {
     if {$distance > 20.0} {
       $instance setLocation $x $y
       $instance setPlacementStatus PLACED
-      puts [format "balance: leaf %s reads %.1f ps at TT, driver %s moved %.1f um to its %d sinks" $name $worst \
-        [get_full_name $driver] $distance [llength $sinks]]
+      # The tree builder's dummy loads (clkload*, an inverter with its output free) stand where it
+      # put the driver, and go with it: in call 6 of run r16 clkload15 stayed 53 um
+      # from the ten flops of clknet_4_4__leaf_u_bcast_pipe/seed_centre_clk after their driver
+      # moved, and that wire made the leaf the latest of the design (flat skew 103.7 ps at SS).
+      set loads 0
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match clkload* [$load getName]]} {
+          $load setLocation $x $y
+          $load setPlacementStatus PLACED
+          incr loads
+        }
+      }
+      puts [format "balance: leaf %s reads %.1f ps at TT, driver %s moved %.1f um to its %d sinks, with %d dummy loads" \
+        $name $worst [get_full_name $driver] $distance [llength $sinks] $loads]
       continue
     }
     foreach cell $leaf_cells {

@@ -39,7 +39,7 @@ detailed_placement
 # (htree_guides), so detailed routing runs them straight, and the taps are timed here on straight
 # wires: the placement estimate, with the clock nets at M7's resistance and capacitance. This
 # stage's own global route, which the taps were timed on up to run r15, sent the north-west leg
-# 50 um round through the spine in the first top call of run r16 (38 guides on M6 against 15 in
+# 50 um round through the spine in call 5 of run r16 (38 guides on M6 against 15 in
 # r15), and the stage sized the other three legs down to a tap 34 ps late that the straight leg
 # of detailed routing would not have been.
 set_wire_rc -clock -layer M7
