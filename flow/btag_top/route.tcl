@@ -46,7 +46,6 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 global_connect
 puts "global route: [bus_guides] cluster-bus port nets given straight guides"
-puts "global route: [corner_bus_guides] corner port nets given M5 and M7 over their rise"
 puts "global route: [htree_guides] H-tree nets given straight guides"
 
 # SLACK AT GLOBAL ROUTE

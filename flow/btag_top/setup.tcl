@@ -44,7 +44,15 @@ proc hold_bus_port_nets {} {
 # longer than 120 um against 109 um straight, the worst 329.7 um with 73.8 um on M2, through the
 # channel between the engine rows, and 18 read over 320 ps of slew at SS. Their guides are
 # replaced by one M6 run on the rows of the pin and the buffer, and a drop on every layer at the
-# buffer. Returns the number of nets.
+# buffer.
+#
+# Near the die's four corners 82 nets run the other way: their pins stand beside an engine, and
+# their port buffers sit in the rows beyond its end, up to 20 um away at nearly the same x. A run
+# on M6 alone left the router no vertical layer inside their guides: in run r15 the ECO's routing
+# took clu_in_data[17] over M3 to M7 with 23 vias, 19.9 um for 12.4 um straight, among the 34
+# other nets that climb the same 2 um at the south-west corner; with M5 and M7 added over its run
+# (run r16, call 3) it ran 13.1 um with 9 vias. Each net that rises more than it runs gets them.
+# Returns the number of nets.
 proc bus_guides {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -52,6 +60,7 @@ proc bus_guides {} {
   set xs [$grid getGridX]
   set ys [$grid getGridY]
   set count 0
+  set rising 0
   foreach bterm [$block getBTerms] {
     if {![string match clu_* [$bterm getName]]} { continue }
     set net [$bterm getNet]
@@ -59,21 +68,33 @@ proc bus_guides {} {
     if {[llength $iterms] != 1} { error "[$net getName] has [llength $iterms] cell pins" }
     set pin [$bterm getBBox]
     set cell [[lindex $iterms 0] getBBox]
-    set pin_col [gcell_index $xs [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-    set pin_row [gcell_index $ys [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-    set cell_col [gcell_index $xs [expr {([$cell xMin] + [$cell xMax]) / 2}]]
-    set cell_row [gcell_index $ys [expr {([$cell yMin] + [$cell yMax]) / 2}]]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set cell_x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set cell_y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    set pin_col [gcell_index $xs $pin_x]
+    set pin_row [gcell_index $ys $pin_y]
+    set cell_col [gcell_index $xs $cell_x]
+    set cell_row [gcell_index $ys $cell_y]
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     set rows [lsort -integer [list $pin_row $cell_row]]
     set cols [lsort -integer [list $pin_col $cell_col]]
     set run [gcell_box $xs $ys [lindex $cols 0] [lindex $rows 0] [lindex $cols 1] [lindex $rows 1]]
     odb::dbGuide_create $net [$tech findLayer M6] [$tech findLayer M6] $run 0
+    if {abs($pin_y - $cell_y) > abs($pin_x - $cell_x)} {
+      foreach layer {M5 M7} {
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $run 0
+      }
+      incr rising
+    }
     set drop [gcell_box $xs $ys $cell_col $cell_row $cell_col $cell_row]
     foreach layer {M1 M2 M3 M4 M5 M7} {
       odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $drop 0
     }
     incr count
   }
+  if {$rising == 0} { error "no cluster-bus port net rises more than it runs" }
+  puts "bus guides: $rising of $count port nets given M5 and M7 over their rise"
   return $count
 }
 proc gcell_index {edges value} {
