@@ -168,5 +168,15 @@ Hold is not judged before the clock tree.
      - 0
      - SIGNOFF PASS cone_engine (28) and btag_top (29); IR 1.49%; bus-routes fails on one net (clu_in_data[17], 0.6 um over)
      - ``r15_signoff.rst``
+   * - r16
+     - both
+     - engine views with the cells' input slew limits, flat slew and capacitance count, corner bus guides, taps timed on straight wires; make signoff calls 3 to 6 in r15's clone (call 6 at dd4ae8c)
+     - +9.1 (engine and flat); top +24.1
+     - 0
+     - +25.1 (top, SS), +1.0 (top, FF); flat +8.6 (SS), -6.6 (FF, one cluster-bus input)
+     - 0
+     - 0
+     - SIGNOFF PASS cone_engine (28) and btag_top (29); bus-routes passes; no pin over its slew limit flat; flat skew 103.7 ps at SS (limit 100) and flat hold -6.6 ps at FF fail
+     - ``r16_signoff.rst``
 
-Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` and ``btag_top_routed.png`` (r15, call 2); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.
+Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r15, call 2, the same engine in r16) and ``btag_top_routed.png`` (r16, call 6); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.

@@ -7,17 +7,13 @@ The top `btag_top` holds the spine, the event store and the four stations of the
 
 ![btag_top routed](runs/btag_top_routed.png)
 
-Both levels are signed off: **SIGNOFF PASS cone_engine** (28 checks) and **SIGNOFF PASS btag_top** (29 checks), from one `make signoff` in a clean checkout (run r15, call 2, commit 1e25c89).
-That call took up the stages of a first call at commit 4986105, which was stopped by hand after the engine's views to take the top ECO's new hold step; every stage from the top's clock tree on, and both sign-off runs, ran in call 2.
-The top's ECO routes every net again after its repair and then lifts the few hold endpoints that the new wires leave short by threshold-voltage swaps, which change no wire (three cells in run r15); hold at sign-off reads +10.1, +11.5 and +6.0 ps at SS, TT and FF.
-The project's own checks in the same call passed (flat timing at SS, TT and FF in both modes, the layout targets, the scan shift of every chain, the four-state reset run, the clock nets by layer and the engine's LEF), except one:
-`make bus-routes` fails on one cluster-bus port net, `clu_in_data[17]`, 19.9 um against 12.4 um straight, 0.6 um over its limit of 1.15 times the straight distance plus 5 um, after the ECO's routing of every net; its slew is well inside the limit.
-So `make signoff` ended with an error, and the closure is not complete; `signoff/pending` lists the engine views' difference from flat timing (`model_edges`), and the README's open items list both.
-
-Since run r15, flat timing also counts the pins over their cells' slew and capacitance limits across both levels (commit 3dd8420).
-On r15's layout it fails at SS: 18 buffers inside the two north engines, behind their `scan_in` pins, see up to 726.2 ps against 320 ps, brought by top wires of up to 258 um from the die's south edge.
-Neither sign-off saw them, because `write_timing_model` gives the engine's view no slew limit on its pins, so the top's repair and its sign-off did not check those pins, and the engine's own sign-off drives its inputs with a buffer.
-The engine's views now carry the limits of the cells behind each input (commit 0feb0d0), and a new `make signoff` call rebuilds the top with them; until it has run, r15's layout is not electrically clean inside the engines.
+The sign-off command passes both levels: **SIGNOFF PASS cone_engine** (28 checks) and **SIGNOFF PASS btag_top** (29 checks), from `make signoff` in a clean checkout (run r16, call 6, commit dd4ae8c).
+That clone and its build folder were made empty for run r15; each later call took up the stages whose inputs had not changed, and call 6 rebuilt the engine's views and sign-off and every top stage from synthesis.
+Since r15 the engine's Liberty views carry the slew limit of the cells behind each input, which `write_timing_model` leaves out: on r15's layout a new flat-timing count found 18 cells inside the two north engines over their 320 ps limit at SS (up to 726.2 ps, behind `scan_in` pins that top wires of up to 258 um reached), and in r16 none is over.
+The cluster-bus port nets that rise more than they run get vertical layers in their guides, and all 1,026 now pass `make bus-routes`; the balance stage times the H-tree taps on the straight wires that the route stage's guides build (tap spread 4.7 ps at SS).
+Two checks of flat timing fail in that call, so `make signoff` ended with an error and the closure is not complete:
+skew across the hierarchy is 103.7 ps at SS against 100 (the latest registers hang on a clock leaf whose dummy load the balance stage left 53 um away, fixed since in commit 7a1e83b but not yet run), and hold at FF is -6.6 ps on one cluster-bus input, `clu_in_data[509]` to `u_station0/out_data[509]`, which sign-off's top session reads at +1.0 ps.
+`signoff/pending` lists the engine views' difference from flat timing (`model_edges`), and the open items below list all three.
 
 **RTL freeze is declared at commit fc25c87.**
 Its last RTL changes make the assertions of both levels wait for eight reset edges, because gate-level runs from random starts stopped on them (run r12).
@@ -30,27 +26,28 @@ Runs r01 to r06 were made on the RTL and scripts of commit de582bb, r07 on commi
 Run r11 is an estimate on the placed top of r09 with the grid of commit 37d5c6d, and run r12 built the layouts of the RTL before the freeze.
 Run r13 built both levels from the frozen RTL: the engine from commit 644ea31, the top from commit 638a6db; the top's sign-off ran at commit 205437b.
 Run r14's sixth call built both levels at commit edc45e1 and signed off the engine.
-Run r15 built and signed off both levels by `make signoff` at commit 1e25c89 (call 2), and every r15 figure below comes from that call; later commits change only documents and run records.
+Run r15 built and signed off both levels by `make signoff` at commit 1e25c89 (call 2).
+Run r16 went on in r15's clone: its call 6 at commit dd4ae8c rebuilt the engine's views and the whole top and signed off both levels, and every r16 figure below comes from that call; the commits after dd4ae8c change the balance stage, the ECO and documents, and have not been run through `make signoff`.
 Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | engine setup +9.1 ps, top +24.6 ps (both signed off); flat +9.1 ps | r15 |
+| clock | 1.0 GHz at SS | engine setup +9.1 ps, top +24.1 ps (both signed off); flat +9.1 ps | r16 |
 | throughput | one 256-track, 16-jet event per 300 cycles | 257 cycles (bench `workload`) | r04, r13 |
 | read to engine port | at most 4 cycles, equal | 4, equal (RTL assertion) | bench |
 | last match to score | at most 16 cycles without conflicts | 12 by the stage count, at most 16 asserted in the RTL | bench |
 | cells | about 115,000 (an estimate; the locked ceilings are 50,000 an engine and 30,000 for the spine) | 196,483 placed (engines 40,648 each, spine 33,891), 153,332 logic cells; the planned size is corrected to these, see the specification's Cell count section | r13 |
-| SLVT share | at most 32% of cells | 20.45% flat | r15 |
+| SLVT share | at most 32% of cells | 20.35% flat | r16 |
 | engine starting utilization | 54% | 53.8% | r13 |
 | plain channels between engines | at most 12 um | 10.8 um | r13 |
 | scan chains | at most 300 flops | engine 230, spine 266 | r02, r03 |
 | coverage | 90% of lines and branches | engine 98.5% and 98.6%, top 99.2% and 99.3% | r13 |
-| insertion delay | at most 595 ps | 478.1 ps at SS (flat, with 5% derate) | r15 |
-| skew across the hierarchy | at most 100 ps | 91.7 ps at SS, 74.2 ps at FF (flat) | r15 |
-| spread of the four engine taps | within 20 ps | 16.2 ps at SS, 9.7 ps at FF (flat) | r15 |
-| hold buffers | under 10% of cell area | 6.54% of the flat standard-cell area (24,546 buffers, Liberty areas) | r15 |
-| static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.47%; top 1.35% VDD, 1.49% VSS | r15 |
-| flat timing with parasitics | met | setup +9.1 ps at SS, hold +5.7 ps at SS and +5.4 ps at FF; hold across the engine edges at least +21.0 ps | r15 |
+| insertion delay | at most 595 ps | 491.1 ps at SS (flat, with 5% derate) | r16 |
+| skew across the hierarchy | at most 100 ps | **103.7 ps at SS (missed)**, 69.0 ps at FF (flat; the SRAMs' clock pins included) | r16 |
+| spread of the four engine taps | within 20 ps | 4.7 ps at SS, 4.6 ps at FF (flat) | r16 |
+| hold buffers | under 10% of cell area | 6.80% of the flat standard-cell area (25,562 buffers, Liberty areas) | r16 |
+| static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.47% (r15); top 1.35% VDD, 1.50% VSS | r16 |
+| flat timing with parasitics | met | setup +9.1 ps at SS, hold +8.6 ps at SS and **-6.6 ps at FF (missed, one cluster-bus input)**; no pin over its slew or capacitance limit, the engines' cells included | r16 |
 
 ## What is closed and what is open
 
@@ -58,14 +55,16 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - the specification, the interface note and the design review table
   - the RTL of both levels, frozen at commit fc25c87, the reference model and the testbench
   - mutants and coverage of both levels, in CI
-  - both levels to GDS from the frozen RTL inside the locked outline, each signed off by `make signoff` in a clean checkout (run r15, call 2): SIGNOFF PASS cone_engine (28 checks) and SIGNOFF PASS btag_top (29 checks)
-  - the top's hold on its final wires (the ECO's threshold-voltage step), and its electrical check on its own cells (worst slew 286.3 ps at SS against 320)
-  - flat timing across both levels at SS, TT and FF in both modes, the layout targets, the scan shift of every chain, the four-state reset run, the H-tree and upper clock nets on M6 and M7 (96.9% and 89.5%), and the LEF checks of the engine and of the routed top (`make check-abstract`, `make check-abstract-top`)
+  - both levels to GDS from the frozen RTL inside the locked outline, each passed by the sign-off command in `make signoff` from a clean checkout (run r16, call 6): SIGNOFF PASS cone_engine (28 checks) and SIGNOFF PASS btag_top (29 checks)
+  - the slew at the engines' inputs: the engine views carry the limits of the cells behind each input, and flat timing counts every pin over its cell's slew or capacitance limit across both levels (none in r16; 18 on r15's layout)
+  - the cluster-bus port nets, all 1,026 within their detour limit (`make bus-routes`), the corner nets with vertical layers in their guides
+  - the top's hold on its final wires (the ECO's threshold-voltage step) and its electrical check (worst slew 288.8 ps at SS against 320)
+  - the layout targets, the scan shift of every chain, the four-state reset run, the H-tree and upper clock nets on M6 and M7 (96.7% and 90.5%), the engine tap spread (4.7 ps), and the LEF checks of the engine and of the routed top (`make check-abstract`, `make check-abstract-top`, the latter on r15's top)
   - hand-off views of both levels (`make handoff`) and release 1.0 (below)
 - Open:
-  - slew at the engines' inputs: on r15's layout 18 cells inside the north engines are over their 320 ps limit at SS (worst 726.2 ps at `u_engine_nw/hold3511/A`, behind `scan_in[13]`), found by flat timing's new slew count; the engine views now carry the cells' limits, and the rebuild of the top with them has not finished
-  - `make bus-routes` fails on one cluster-bus port net, `clu_in_data[17]`, 19.9 um against 12.4 um straight (limit 19.3 um), routed on six layers with 23 vias by the ECO's routing of every net; the other 1,025 nets pass, and so `make signoff` ended with an error (run r15). Its guide gave the rise from pin to buffer only M6, a horizontal layer; the 82 port nets that rise more than they run now get M5 and M7 too (commit 0a7e88e), and on r15's routed database the ECO then routed it 13.1 um with 9 vias and all 1,026 nets passed, which the new call must confirm
-  - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): they read hold at the engine edges up to 21 ps better at SS and 11 ps at FF, and setup at the scan pins up to 87 ps better, because `write_timing_model` leaves the derates out of the view (a trial on run r14's engine); sign-off times the top with these views, so flat timing is the reference at the engine edges, where it reads every edge met with at least 21.0 ps of hold
+  - skew across the hierarchy, 103.7 ps at SS against 100 (run r16): the latest registers hang on a clock leaf whose dummy load the balance stage left 53 um from them (fixed in commit 7a1e83b), and on a leaf with one flop 36 um from its driver; that fix has not run in `make signoff`
+  - flat hold at FF, -6.6 ps on `clu_in_data[509]` into `u_station0/out_data[509]`, which the top's sign-off reads at +1.0 ps: flat timing counts the input budgets from an engine register 7.6 ps earlier than the top alone does; no fix has run yet
+  - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): up to 52.6 ps of setup better than flat at SS in r16; `write_timing_model` sets the derates aside, writes clock-to-output arcs from the late path alone and times each input at one slew, and sign-off reads one view a corner, so flat timing is the reference at the engine edges (`doc/integration.rst`)
 
 ## Release 1.0
 
