@@ -216,3 +216,44 @@ Fixes after the call
 --------------------
 
 - Commit 7a1e83b: a leaf driver that the balance stage moves takes the tree builder's dummy loads with it. The balance stage run alone on call 6's clock-tree database moved the dummy loads of two leaves.
+- The ECO's repair gives the 514 registers behind the cluster-bus inputs 15 ps more hold uncertainty (23 ps against the SDC's 8), in that repair alone (``flow/btag_top/eco.tcl``).
+- The ECO's hold step on the final wires first gives the driver of every clock leaf with a top register more than 92 ps after the earliest top register at SS the next faster threshold voltage, which changes no wire; a swap stands only with 10 ps of setup into the leaf's registers and 3 ps of hold through their outputs at every corner (``flow/btag_top/eco_hold.tcl``).
+
+Both ECO changes were tried by hand on a copy of call 6's routed database, as the stage runs them (``eco.tcl``, ``eco_hold.tcl``, then ``eco_check.tcl`` at each corner), and the result timed flat with the engine's views and SPEFs of call 6 (``scripts/flat_timing.sh`` at SS and FF, func mode).
+The top's final stage and sign-off were not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - call 6
+     - trial
+   * - hold buffers of the ECO's repair
+     - 1,520
+     - 2,405
+   * - hold at SS / TT / FF after the routing of every net (top alone)
+     - +15.8 / +7.4 / -3.5 ps
+     - +23.2 / +17.2 / +10.4 ps
+   * - hold step
+     - 1 swap; ``u_station0/out_data[509]`` left at +0.1 ps
+     - none needed; 4 leaf drivers to SLVT, the latest top register from 490.0 to 482.9 ps
+   * - ECO check, hold at SS / TT / FF
+     - +25.1 / +13.1 / +1.0 ps
+     - +23.2 / +17.2 / +10.4 ps
+   * - flat skew at SS / FF
+     - 103.7 / 69.0 ps (FAIL at SS)
+     - 94.4 / 66.1 ps
+   * - flat hold at SS / FF
+     - +8.6 / -6.6 ps (FAIL at FF)
+     - +10.8 / +5.4 ps
+   * - flat setup at SS
+     - +9.1 ps
+     - +9.1 ps
+   * - flat hold-buffer share
+     - 6.80%
+     - 7.18%
+   * - pins over their slew limit, flat
+     - 0
+     - 0
+
+The whole flow of the commit after this record, with the dummy-load fix in the balance stage, has not run in ``make signoff``.

@@ -46,9 +46,25 @@ set_dont_use {BUFx2_* BUFx3_*}
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {BUFx2_* BUFx3_*}
 repair_timing -setup -setup_margin 5 -skip_last_gasp
+# The registers behind the cluster-bus inputs get 15 ps more of hold uncertainty in this repair
+# alone (23 ps against the SDC's 8). Their input budgets count from the register nearest the mean
+# clock arrival, which flat timing picks among the engines' registers too: in run r16 (call 6) it
+# read the hold of clu_in_data[509] into u_station0/out_data[509] 7.6 ps worse at FF than the top
+# alone (-6.6 against +1.0 ps), after the routing of every net had taken it from the repair's
+# +15 ps to -3.5 ps and the hold step's one swap back to +0.1 ps.
+set bus_clock_pins {}
+foreach path [find_timing_paths -from [get_ports clu_in_*] -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+  set register [get_cells -quiet -of_objects [get_property $path endpoint]]
+  if {$register ne ""} { lappend bus_clock_pins {*}[get_pins -quiet -of_objects $register -filter "name==CLK"] }
+}
+set bus_clock_pins [lsort -unique $bus_clock_pins]
+if {[llength $bus_clock_pins] == 0} { error "no register behind the cluster-bus inputs" }
+set_clock_uncertainty -hold 23 $bus_clock_pins
+puts "eco: [llength $bus_clock_pins] cluster-bus input registers repaired with 23 ps of hold uncertainty"
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
   puts "eco: hold repair stopped: $message"
 }
+unset_clock_uncertainty -hold $bus_clock_pins
 
 # The repair's own figures. The routing below moves the hold of nets that the repair did not
 # touch, so eco_hold.tcl times the routed wires again and writes the figures that the one-corner

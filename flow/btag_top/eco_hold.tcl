@@ -94,6 +94,104 @@ proc hold_path {endpoint} {
 }
 
 set before [corner_figures before]
+
+# LATE CLOCK LEAVES
+# Flat timing holds the clk registers of both levels within 100 ps of each other at SS. The
+# earliest are SRAM clock pins, the top's event store first (387.4 ps in run r16, call 6, the
+# engines' from 389.4 ps), and the latest were top flops on four leaves of the seed_centre tree
+# and the spine's north tree, up to 491.1 ps: flat skew 103.7 ps. The top session reads the same
+# arrivals at the top's registers as flat timing. Each leaf driver with a register later than the
+# earliest top register by more than SKEW_LIMIT ps at SS gets the next faster flavour (RVT to LVT,
+# LVT to SLVT), which changes no wire. A swap stands only if setup into the leaf's registers (D
+# and SI) stays at least SETUP_GUARD ps and hold through their outputs at least TARGET ps at
+# every corner. On call 6's database four swaps brought the latest register to 484.0 ps.
+set skew_limit 92.0
+
+proc faster_cell {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      set cells [get_lib_cells -quiet */[string range $name 0 end-[string length $from]]$to]
+      if {[llength $cells] == 0} { return {} }
+      return [get_name [lindex $cells 0]]
+    }
+  }
+  return {}
+}
+
+# Late arrival of the rising clk edge at the top's own registers (the engines' clock pins left
+# out), sorted, as flat timing reads it; the latest corner loaded is SS.
+proc register_arrivals {} {
+  set all {}
+  foreach pin [get_pins [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "cone_engine"} { continue }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} { continue }
+    lappend all [list $arrival [get_full_name $pin]]
+  }
+  if {[llength $all] == 0} { error "no clk register in the top" }
+  return [lsort -real -index 0 $all]
+}
+
+# Worst setup into the data and scan-in pins, and worst hold through the outputs, of a leaf's
+# registers, over every corner.
+proc leaf_slack {registers} {
+  set data [get_pins -quiet -of_objects $registers -filter "direction==input && (name==D || name==SI)"]
+  set outputs [get_pins -quiet -of_objects $registers -filter "direction==output"]
+  set setup 1e9
+  set hold 1e9
+  foreach corner {ss tt ff} {
+    if {[llength $data]} {
+      foreach path [find_timing_paths -corner $corner -path_delay max -to $data -group_path_count 1 -endpoint_path_count 1] {
+        set setup [expr {min($setup, [get_property $path slack])}]
+      }
+    }
+    if {[llength $outputs]} {
+      foreach path [find_timing_paths -corner $corner -path_delay min -through $outputs -group_path_count 1 -endpoint_path_count 1] {
+        set hold [expr {min($hold, [get_property $path slack])}]
+      }
+    }
+  }
+  return [list $setup $hold]
+}
+
+set sped 0
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set all [register_arrivals]
+  set earliest [lindex $all 0]
+  set limit [expr {[lindex $earliest 0] + $skew_limit}]
+  set leaves {}
+  foreach entry $all {
+    if {[lindex $entry 0] <= $limit} { continue }
+    set net [get_nets -of_objects [get_pins [lindex $entry 1]]]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    dict set leaves [get_full_name $driver] $net
+  }
+  puts [format "eco skew: round %d, earliest %.1f ps (%s), latest %.1f ps (%s), %d leaves over %.1f ps" $round \
+    {*}$earliest {*}[lindex $all end] [dict size $leaves] $limit]
+  set progress 0
+  dict for {name net} $leaves {
+    set driver [get_cells $name]
+    set cell [get_property $driver ref_name]
+    set faster [faster_cell $cell]
+    if {$faster eq ""} { continue }
+    set registers [get_cells -of_objects [get_pins -of_objects $net -filter "direction==input"]]
+    replace_cell $driver $faster
+    lassign [leaf_slack $registers] setup hold
+    if {$setup < $setup_guard || $hold < $target} {
+      replace_cell $driver $cell
+      puts [format "eco skew: %s kept as %s (setup %.1f ps, hold %.1f ps with %s)" $name $cell $setup $hold $faster]
+      continue
+    }
+    puts [format "eco skew: %s %s to %s (setup %.1f ps, hold %.1f ps)" $name $cell $faster $setup $hold]
+    incr sped
+    set progress 1
+  }
+  if {!$progress} { break }
+}
+set all [register_arrivals]
+puts [format "eco skew: %d leaf drivers given a faster flavour; top registers from %.1f ps (%s) to %.1f ps (%s) at SS" \
+  $sped {*}[lindex $all 0] {*}[lindex $all end]]
+
 set swapped 0
 set stuck {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -147,6 +245,7 @@ puts $figures [join $after "\n"]
 close $figures
 set summary [open $reports/eco_hold.txt w]
 puts $summary "swapped $swapped"
+puts $summary "sped $sped"
 puts $summary "before [join $before { | }]"
 puts $summary "after [join $after { | }]"
 close $summary

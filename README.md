@@ -62,8 +62,8 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - the layout targets, the scan shift of every chain, the four-state reset run, the H-tree and upper clock nets on M6 and M7 (96.7% and 90.5%), the engine tap spread (4.7 ps), and the LEF checks of the engine and of the routed top (`make check-abstract`, `make check-abstract-top`, the latter on r15's top)
   - hand-off views of both levels (`make handoff`) and release 1.0 (below)
 - Open:
-  - skew across the hierarchy, 103.7 ps at SS against 100 (run r16): the latest registers hang on a clock leaf whose dummy load the balance stage left 53 um from them (fixed in commit 7a1e83b), and on a leaf with one flop 36 um from its driver; that fix has not run in `make signoff`
-  - flat hold at FF, -6.6 ps on `clu_in_data[509]` into `u_station0/out_data[509]`, which the top's sign-off reads at +1.0 ps: flat timing counts the input budgets from an engine register 7.6 ps earlier than the top alone does; no fix has run yet
+  - skew across the hierarchy, 103.7 ps at SS against 100 (run r16): the latest registers hang on a clock leaf whose dummy load the balance stage left 53 um from them (fixed in commit 7a1e83b), and on a leaf with one flop 36 um from its driver; the ECO's hold step now also gives the drivers of late leaves a faster threshold voltage, and on a copy of r16's routed database the ECO then read the flat skew at 94.4 ps (trial by hand, `runs/r16_signoff.rst`); neither fix has run in `make signoff`
+  - flat hold at FF, -6.6 ps on `clu_in_data[509]` into `u_station0/out_data[509]`, which the top's sign-off reads at +1.0 ps: flat timing counts the input budgets from an engine register 7.6 ps earlier than the top alone does; the ECO now repairs the 514 registers behind the cluster-bus inputs with 15 ps more hold uncertainty, and in the same trial flat hold read +5.4 ps at FF; not yet run in `make signoff`
   - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): up to 52.6 ps of setup better than flat at SS in r16; `write_timing_model` sets the derates aside, writes clock-to-output arcs from the late path alone and times each input at one slew, and sign-off reads one view a corner, so flat timing is the reference at the engine edges (`doc/integration.rst`)
 
 ## Release 1.0
