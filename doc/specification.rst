@@ -1436,9 +1436,9 @@ ECO on the routed top
 ``flow/btag_top/eco.tcl`` (``make top-eco``) works on the extracted routed top with the SS, TT and FF corners loaded:
 
 - slew repair of what the extraction shows beyond the estimate, with repeaters of ``BUFx4`` and larger, since a repeater beside an engine lands at the nearest free row;
-- setup repair with 5 ps of margin and hold repair with 15 ps (at most 10% new buffers), because flat timing reads the top's hold up to 8 ps worse than the top alone;
+- setup repair with 5 ps of margin and hold repair with 15 ps (at most 10% new buffers), because flat timing reads the top's hold up to 8 ps worse than the top alone; the 514 registers behind the cluster-bus inputs are repaired with 23 ps of hold uncertainty in place of the SDC's 8, since flat timing counts their input budgets from an engine register (7.6 ps earlier at FF in run r16, call 6, where ``clu_in_data[509]`` read -6.6 ps flat and +1.0 ps in the top);
 - every signal wire taken off and the block routed again from its guides, with the straight guides of the cluster bus and the H-tree set again, as the engine's ECO does;
-- hold on the routed result lifted by threshold-voltage swaps (``flow/btag_top/eco_hold.tcl``), described below;
+- late clock leaves sped and hold on the routed result lifted by threshold-voltage swaps (``flow/btag_top/eco_hold.tcl``), described below;
 - the routed result timed one corner a session by ``flow/btag_top/eco_check.tcl``, which stops the flow when setup or hold at a corner reads more than 4 ps worse than the last repair's own figure there (``reports/eco_repair.txt``). On the routed top of run r13 the check read hold -6.4 ps at FF, as sign-off did, and stopped.
 
 Routing every net again moves the hold of nets that the repair did not touch.
@@ -1454,6 +1454,11 @@ A swap stands only while the worst setup through the cell's output stays at leas
 Its figures after the swaps replace the routing repair's in ``reports/eco_repair.txt`` (those are kept in ``reports/eco_repair_routing.txt``), and ``eco_check.tcl`` holds the same wires to them one corner a session.
 On the stopped ECO database of run r14's sixth call it swapped three cells (the launching register of the scan hop above, and two cluster-bus input buffers ``input6170`` and ``input6182``), and hold went from -1.3, 4.2 and 1.2 ps to 10.1, 11.5 and 5.1 ps at SS, TT and FF; the one-corner checks then read 10.1, 11.5 and 6.0 ps and passed.
 The stage gave the same figures in run r15 (call 2 of ``make signoff``), whose sign-off read hold +10.1, +11.5 and +6.0 ps at SS, TT and FF and passed.
+
+Before the hold swaps, the same step speeds late clock leaves for the skew across the hierarchy (100 ps at SS).
+The earliest registers are SRAM clock pins, the top's event store first, and the step reads the same arrivals at the top's registers as flat timing.
+The driver of every leaf with a top register more than 92 ps after the earliest top register at SS gets the next faster threshold voltage (RVT to LVT, LVT to SLVT); a swap stands only with 10 ps of setup into the leaf's registers (D and SI) and 3 ps of hold through their outputs at every corner.
+In run r16 (call 6) the flat skew read 103.7 ps at SS; on a copy of that call's routed database, with this step and the cluster-bus hold margin above, four leaf drivers went to SLVT, the latest top register came from 490.0 to 482.9 ps, and flat timing read 94.4 ps (a trial by hand, ``runs/r16_signoff.rst``).
 
 Clock tree
 ----------

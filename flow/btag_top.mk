@@ -100,8 +100,8 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grouted.odb $(TOP_DETAIL_ROUTE_STAMP)
 top-route: $(TOP_BUILD)/routed.odb
 
 # ECO ON THE ROUTED TOP
-# After the repair and its routing, eco_hold.tcl lifts the hold endpoints that the new wires left
-# short by threshold-voltage swaps, which change no wire. The stage ends with a timing read of its
+# After the repair and its routing, eco_hold.tcl speeds late clock leaves and lifts the hold
+# endpoints that the new wires left short, both by threshold-voltage swaps, which change no wire. The stage ends with a timing read of its
 # routed result, one corner a session (eco_check.tcl), and the database stands only when all three
 # pass.
 TOP_ECO_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/eco, \
