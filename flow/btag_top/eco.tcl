@@ -36,8 +36,9 @@ eco_begin
 # 169 um to scan_out[44]'s port buffer in the strip under the south-east engine (372 ps).
 # Hold gets 15 ps of margin: flat timing with the engines' own parasitics read the top's hold up
 # to 8 ps worse at SS than the top alone. With 20 ps the repair of run r13 found 7,568 endpoints
-# short and stopped at its buffer limit of 5% (1,762 buffers, RSZ-0060), so the limit is 10%,
-# and a repair that still reaches it keeps its buffers and says so.
+# short and stopped at its buffer limit of 5% (1,762 buffers, RSZ-0060). In run r17 the limit
+# of 10% stopped it at 3,550 buffers with the cluster-bus registers 3.7 ps short at FF, so the
+# limit is 15%, and a repair that still reaches it keeps its buffers and says so.
 foreach corner {ss tt ff} {
   puts [format "eco %s: setup %.1f ps, hold %.1f ps before" $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
@@ -61,7 +62,7 @@ set bus_clock_pins [lsort -unique $bus_clock_pins]
 if {[llength $bus_clock_pins] == 0} { error "no register behind the cluster-bus inputs" }
 set_clock_uncertainty -hold 23 $bus_clock_pins
 puts "eco: [llength $bus_clock_pins] cluster-bus input registers repaired with 23 ps of hold uncertainty"
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 15} message]} {
   puts "eco: hold repair stopped: $message"
 }
 unset_clock_uncertainty -hold $bus_clock_pins
@@ -81,9 +82,61 @@ close $figures
 set ::eco_before_route straight_guides
 eco_finish M2-M7 M6-M7 $reports/eco_drc.rpt
 global_connect
+
+# SLEW ON THE ROUTED WIRES
+# The repair above times new and changed nets on estimates. In run r17 the routing of every net
+# then took two scan-enable nets of the spine (92 and 48 pins, driven by BUFx24 buffers, 90.5 and
+# 49.9 um of wire with 246 and 136 vias) over the 320 ps limit at every corner (up to 349 ps at
+# FF, clone13674/A), and the setup of their scan-enable pins in the flow's timing from +13.0 to
+# -86.2 ps at SS. Here the routed wires are extracted, and while a net of 8 pins or more has a
+# load over 300 ps at any corner, such nets are split (split_net) and every net is routed again,
+# at most twice. The stage stops when a pin is then still over its limit.
+# The nets of MIN_PINS pins or more with a load over LIMIT ps at any corner. With a PREFIX, each
+# one driven by a buffer or inverter is split (split_net), its copy named PREFIX_N: the balance
+# stage's split_slow_nets has taken the names eco_split_N already.
+proc routed_slow_nets {min_pins limit {prefix ""}} {
+  set block [ord::get_db_block]
+  set slow 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] < $min_pins} { continue }
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $limit} { continue }
+    if {$prefix ne ""} {
+      set driver [lindex [get_cells -of_objects [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]] 0]
+      if {$driver eq "" || ![string match {[BI][UN][FV]*} [get_property $driver ref_name]]} {
+        puts [format "eco: %s reads %.0f ps but has no buffer to copy" [$net getName] $worst]
+        continue
+      }
+      split_net $block $net ${prefix}_$slow
+    }
+    incr slow
+  }
+  return $slow
+}
+set round 0
+while 1 {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco_final.spef
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $build/eco_final.spef
+  }
+  set slow [routed_slow_nets 8 300.0]
+  puts "eco: routing $round, $slow nets of 8 pins or more with a load over 300 ps"
+  if {$slow == 0 || $round == 2} { break }
+  incr round
+  eco_begin
+  puts "eco: [routed_slow_nets 8 300.0 eco_slew_$round] nets split"
+  eco_finish M2-M7 M6-M7 $reports/eco_drc.rpt
+  global_connect
+}
+set over [sta::max_slew_violation_count]
+if {$over > 0} {
+  report_check_types -max_slew -violators
+  error "eco: $over pins over their slew limit on the routed wires"
+}
 check_cells
 write_db $build/eco.odb
-
-# The routed wires are extracted once more for eco_hold.tcl and the checks.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_final.spef
+# eco_final.spef holds the wires of the last routing, for eco_hold.tcl and the checks.

@@ -47,3 +47,7 @@ close $result
 if {$setup < $repair_setup - $tolerance || $hold < $repair_hold - $tolerance} {
   error [format "eco check %s: the final wires read more than %.0f ps worse than the repair" $corner $tolerance]
 }
+# A pin over its slew limit fails sign-off's electrical check (run r17: 30 at FF, passed here).
+if {$slews > 0} {
+  error "eco check $corner: $slews pins over their slew limit on the final wires"
+}
