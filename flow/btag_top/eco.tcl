@@ -116,8 +116,12 @@ proc routed_slow_nets {min_pins limit {prefix ""}} {
   }
   return $slow
 }
+# Each routing is written before its extraction, which drops the router's patches: written after
+# it in run r17 (call 2), the database gave sign-off's routing check 3,000 spacing violations.
 set round 0
 while 1 {
+  check_cells
+  write_db $build/eco.odb
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/eco_final.spef
   foreach corner {ss tt ff} {
@@ -137,6 +141,4 @@ if {$over > 0} {
   report_check_types -max_slew -violators
   error "eco: $over pins over their slew limit on the routed wires"
 }
-check_cells
-write_db $build/eco.odb
-# eco_final.spef holds the wires of the last routing, for eco_hold.tcl and the checks.
+# eco.odb and eco_final.spef hold the last routing, for eco_hold.tcl and the checks.
