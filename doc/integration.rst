@@ -113,7 +113,10 @@ None of them is kept in the repository, so every file below is rebuilt from the 
      - read by the top's sign-off run in its two modes
 
 The Liberty views are written from a copy of the func SDC without its driving cells, because ``write_timing_model`` would count the clock port's driver into every arc.
-Uncertainty and derates are taken out of that copy, since the level above applies its own.
+Uncertainty is taken out of that copy, since the level above applies its own.
+``write_timing_model`` gives each input one setup and one hold value, timed at an input slew of 0 with the SDC's derates set aside, while the level above derates only the view's delay arcs.
+The view writer (``write_block_view`` in ``flow/scripts/views.tcl``) therefore turns each of those values into a table over the input's slew (5, 40, 80, 160 and 320 ps): it reads the setup and hold slack of every timed input on each data edge with the SDC's derates at each of those slews, and again without derates at 0, and adds the difference to the written value.
+The slacks are the ports' slack properties after a full timing update; every 40th input is checked against its worst path, and an input under case analysis (``scan_en``), which has no timed path, is left out.
 Each input pin of a view carries a ``max_transition``: the smallest limit of the cells that the input drives at the view's corner, 320 ps for the standard cells and 227 ps for an SRAM (the engine's clock in its placed views).
 ``write_timing_model`` writes none, and without them neither the top's repair nor its sign-off checked the slew at the engine's inputs: on the layout of run r15, flat timing read 18 cells inside the two north engines over their limit at SS, the worst ``u_engine_nw/hold3511/A`` at 726.2 ps behind ``scan_in[13]`` (``flat_slew`` in ``make flat-timing``, run r16).
 
@@ -149,16 +152,41 @@ On a copy of the top's ECO database of run r14, the views read the engine edges 
      - 32.8 ps (``score_*`` of ``u_engine_se``)
      - 21.0 ps (``score_*`` of ``u_engine_se``)
 
-The views therefore overstate the margin at the engine edges, and a chip team that times the block with them must allow for that, or time the edges flat.
-The views are written with the uncertainty and derates taken out, so the engine's own clock and data paths do not get the 5% derate that the flat run applies.
-Setting the derates again before writing does not change that: in a trial on the engine of run r14, an SS view written with the SDC's derates in force (0.95 early, 1.05 late, 10% on the SRAMs) came out identical to the released one, line for line after its header, and the top timed with it read every engine edge as before (``bc_*`` hold of ``u_engine_sw`` 96.6 ps in the view against 75.5 ps flat, on the routed top of that run).
-So ``write_timing_model`` leaves on-chip variation out of the arcs inside the view, while the top's derate reaches only its delay arcs, not the setup and hold constraints that hold the engine's own clock insertion.
+The views therefore overstated the margin at the engine edges.
+OpenSTA's source of ``write_timing_model`` (``search/MakeTimingModel.cc``) accounts for three causes:
 
-OpenSTA's source of ``write_timing_model`` (``search/MakeTimingModel.cc``) accounts for that and for two more differences:
-
-- it moves the SDC's derating factors aside while it builds the view, and puts them back afterwards;
+- it moves the SDC's derating factors aside while it builds the view, and puts them back afterwards, and the top's derate reaches only the view's delay arcs, not the setup and hold values that hold the engine's own data paths and clock insertion (an SS view written with the derates in force came out identical to the released one, in a trial on the engine of run r14);
 - it writes each clock-to-output arc from the late arrival at the output alone, so the top times hold through an engine output on the late path derated by 0.95, where flat timing follows the early path inside the engine: at ``bc_ready`` of ``u_engine_sw`` the view's arc read 323.9 ps in the top's hold path and the flat early path 302.4 ps from the engine's ``clk`` pin, the whole 21.0 ps by which the view read that hold better (95.8 against 74.8 ps, run r15 at SS);
-- each input gets one scalar setup and hold value, timed at the input slew of the view's own session, so a slow slew at the top reads no slower: at ``scan_in[13]`` of ``u_engine_nw`` the top's wire brought 725.9 ps of slew, and the view read that setup at 279.9 ps against 166.0 ps flat (run r15 at SS); 13.7 ps of the difference come from the input budget's reference register, which flat timing picks among the engines' registers too, and the rest from the buffers behind the pin, slower at that slew than in the view's session.
+- each input gets one scalar setup and hold value, timed at the input slew of the view's own session (0 ps), so a slow slew at the top reads no slower; in the top's session of run r16 the engines' data inputs saw 17 to 168 ps at SS (median about 44 ps) and the scan inputs 29 to 274 ps.
 
-The slew limits on the view's inputs now make the top buffer such nets.
-The other two differences need early and late views (one Liberty file each), which the top's sign-off cannot take, since it reads one view of the engine a corner; they stay listed as open, and flat timing is the reference at the engine edges.
+The slew tables of the inputs take the first and third causes out of the inputs' checks.
+Trial on run r16's layout (call 6): the engine's views written again from its final database with the tables, and ``scripts/flat_timing.sh`` (func mode) run on the top's hand-off netlist and SPEFs of that call with them (``ENGINE_VIEWS``); the flat sessions are those of the call.
+
+.. list-table:: largest difference by which the view reads an engine edge better than flat timing (``model_edges``, limit 10 ps)
+   :header-rows: 1
+
+   * - views
+     - SS
+     - TT
+     - FF
+   * - as written in r16
+     - 52.6 ps, setup at ``seed_*`` of ``u_engine_nw``
+     - 38.1 ps, setup at ``scan_*`` of ``u_engine_ne``
+     - 32.3 ps, setup at ``scan_*`` of ``u_engine_ne``
+   * - scalar values with the derates' offset at slew 0
+     - 25.8 ps, setup at ``seed_*`` of ``u_engine_nw``
+     - 19.9 ps, setup at ``scan_*`` of ``u_engine_ne``
+     - 17.8 ps, setup at ``scan_*`` of ``u_engine_ne``
+   * - tables over the input slew, with the derates
+     - 20.9 ps, hold at ``bc_*`` of ``u_engine_sw``
+     - 15.1 ps, hold at ``bc_*`` of ``u_engine_sw``
+     - 11.1 ps, hold at ``score_*`` of ``u_engine_sw``
+
+The same views written from the engine of run r17 and timed on that run's top (the hand-off views of ``make signoff`` call 2, whose ECO call 3 repeated) read 20.9 ps at SS (hold at ``bc_*`` of ``u_engine_sw``), 14.9 ps at TT and 11.0 ps at FF, where the views of the call read 52.4, 36.7 and 33.0 ps.
+With the tables, every functional input group reads setup and hold within 5 ps of flat timing or more pessimistically; the view is up to 13 ps pessimistic in setup at ``bc_*`` at SS and 38.6 ps at ``scan_*`` of the two east engines.
+What is left is on the output side: hold at ``score_*`` and at ``bc_*`` (whose ``bc_ready`` is an output), 19.6 to 20.9 ps at SS, 14 to 15 ps at TT and 11 ps at FF, the late-path clock-to-output arcs above, and setup at ``scan_*`` of the two west engines, 18.5 ps at SS, where the groups' inputs read pessimistic and the difference lies at ``scan_out``.
+A second ``rising_edge`` arc with the early-path delays does not serve: in a test with OpenSTA, a Liberty cell with two such arcs from ``clk`` to one output was timed on the first for both setup and hold.
+With the top's layout of r16 timed by the tabled views, the top's sign-off timing (``signoff run --only slack``, on the trial ECO database of that run below) read the same worst slack as with the views of the call, +25.0 ps of setup and +10.4 ps of hold, since its worst paths do not cross an engine edge.
+
+The slew limits on the view's inputs make the top buffer nets that bring a slower slew than the tables reach.
+The output arcs need early and late views (one Liberty file each), which the top's sign-off cannot take, since it reads one view of the engine a corner; ``model_edges`` stays listed as open, and flat timing is the reference at the engine edges.

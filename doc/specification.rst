@@ -993,7 +993,8 @@ The top reads these files:
 
 Each Liberty view is written in an OpenROAD session that holds only its own corner, because with both loaded the fast view takes the slow clock-to-output.
 The views come from a copy of the func SDC without its driving cells, since ``write_timing_model`` would add the clock driver to every arc.
-Uncertainty and derates are taken out as well, because the top applies its own.
+Uncertainty is taken out as well, because the top applies its own.
+Each input's setup and hold value becomes a table over the input's slew that holds the SDC's derates (``doc/integration.rst``).
 The same views serve the R0 and the MY copies.
 
 Until the engine has its clock tree, the views are written from the placed database with an ideal clock, so they hold no insertion delay.
@@ -1126,7 +1127,7 @@ Views of the routed engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``views.tcl`` writes the LEF and the SS, TT and FF Liberty views from the final database, one corner a session, with extracted parasitics and the propagated clock.
-The SDC is copied without its driving cells, and uncertainty and derates are taken out, as for the placed views.
+The SDC is copied without its driving cells, uncertainty is taken out and the inputs' checks become derated tables over their slew, as for the placed views.
 These views hold the engine's own insertion delay and replace the placed views once the top reads them.
 
 ECO

@@ -64,7 +64,7 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
 - Open:
   - skew across the hierarchy, 103.7 ps at SS against 100 (run r16): the latest registers hang on a clock leaf whose dummy load the balance stage left 53 um from them (fixed in commit 7a1e83b), and on a leaf with one flop 36 um from its driver; the ECO's hold step now also gives the drivers of late leaves a faster threshold voltage, and on a copy of r16's routed database the ECO then read the flat skew at 94.4 ps (trial by hand, `runs/r16_signoff.rst`); neither fix has run in `make signoff`
   - flat hold at FF, -6.6 ps on `clu_in_data[509]` into `u_station0/out_data[509]`, which the top's sign-off reads at +1.0 ps: flat timing counts the input budgets from an engine register 7.6 ps earlier than the top alone does; the ECO now repairs the 514 registers behind the cluster-bus inputs with 15 ps more hold uncertainty, and in the same trial flat hold read +5.4 ps at FF; not yet run in `make signoff`
-  - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): up to 52.6 ps of setup better than flat at SS in r16; `write_timing_model` sets the derates aside, writes clock-to-output arcs from the late path alone and times each input at one slew, and sign-off reads one view a corner, so flat timing is the reference at the engine edges (`doc/integration.rst`)
+  - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): up to 52.6 ps of setup better than flat at SS in r16. The view writer now gives each input's setup and hold a table over its slew with the SDC's derates, and on r16's layout the largest difference fell to 20.9 ps at SS, 15.1 at TT and 11.1 at FF, all now on the engine outputs' hold, whose clock-to-output arcs `write_timing_model` takes from the late path alone; sign-off reads one view a corner, so flat timing is the reference at the engine edges (`doc/integration.rst`). The tabled views have not run in `make signoff`
 
 ## Release 1.0
 
