@@ -136,6 +136,16 @@ while 1 {
   eco_finish M2-M7 M6-M7 $reports/eco_drc.rpt
   global_connect
 }
+# The router's own violations stop the stage: in run r17 (call 3) it left one, a Metal Spacing on
+# M2 between clu_in_data[31] and u_engine_sw's obstruction, and sign-off's routing check failed on
+# it. Routing every net again on the same guides gave the same wire and violation (trial on that
+# database, 929 s).
+set drc_report [open $reports/eco_drc.rpt]
+set router_violations [regexp -all -line {^violation type:} [read $drc_report]]
+close $drc_report
+if {$router_violations > 0} {
+  error "eco: the router left $router_violations violations ($reports/eco_drc.rpt)"
+}
 set over [sta::max_slew_violation_count]
 if {$over > 0} {
   report_check_types -max_slew -violators
