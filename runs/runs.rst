@@ -178,5 +178,15 @@ Hold is not judged before the clock tree.
      - 0
      - SIGNOFF PASS cone_engine (28) and btag_top (29); bus-routes passes; no pin over its slew limit flat; flat skew 103.7 ps at SS (limit 100) and flat hold -6.6 ps at FF fail
      - ``r16_signoff.rst``
+   * - r17
+     - both
+     - make signoff from a fresh clone with an empty build folder (call 1 at bd29d7c, calls 2 and 3 with ECO fixes, call 3 at 90ff0b3): slew check and split loop on the routed wires (no net split in calls 2 and 3), hold repair completed at 15% buffers, database written before extraction
+     - +9.1 (engine and flat); top +20.1
+     - 0
+     - +11.5 (top, worst corner); flat +4.6 (SS), +5.4 (FF)
+     - 0
+     - 1 (top, Metal Spacing on M2, clu_in_data[31] beside u_engine_sw)
+     - SIGNOFF PASS cone_engine (28), SIGNOFF FAIL btag_top (routing, 1 violation; 28 passed); flat skew 93.4 ps at SS; every project check passed
+     - ``r17_signoff.rst``
 
-Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r15, call 2, the same engine in r16) and ``btag_top_routed.png`` (r16, call 6); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.
+Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r17, the same engine as in r15 and r16) and ``btag_top_routed.png`` (r17, call 3); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.

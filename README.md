@@ -7,13 +7,12 @@ The top `btag_top` holds the spine, the event store and the four stations of the
 
 ![btag_top routed](runs/btag_top_routed.png)
 
-The sign-off command passes both levels: **SIGNOFF PASS cone_engine** (28 checks) and **SIGNOFF PASS btag_top** (29 checks), from `make signoff` in a clean checkout (run r16, call 6, commit dd4ae8c).
-That clone and its build folder were made empty for run r15; each later call took up the stages whose inputs had not changed, and call 6 rebuilt the engine's views and sign-off and every top stage from synthesis.
-Since r15 the engine's Liberty views carry the slew limit of the cells behind each input, which `write_timing_model` leaves out: on r15's layout a new flat-timing count found 18 cells inside the two north engines over their 320 ps limit at SS (up to 726.2 ps, behind `scan_in` pins that top wires of up to 258 um reached), and in r16 none is over.
-The cluster-bus port nets that rise more than they run get vertical layers in their guides, and all 1,026 now pass `make bus-routes`; the balance stage times the H-tree taps on the straight wires that the route stage's guides build (tap spread 4.7 ps at SS).
-Two checks of flat timing fail in that call, so `make signoff` ended with an error and the closure is not complete:
-skew across the hierarchy is 103.7 ps at SS against 100 (the latest registers hang on a clock leaf whose dummy load the balance stage left 53 um away, fixed since in commit 7a1e83b but not yet run), and hold at FF is -6.6 ps on one cluster-bus input, `clu_in_data[509]` to `u_station0/out_data[509]`, which sign-off's top session reads at +1.0 ps.
-`signoff/pending` lists the engine views' difference from flat timing (`model_edges`), and the open items below list all three.
+**The design is not signed off.** The latest `make signoff`, run r17 in a fresh clone with an empty build folder, ended with **SIGNOFF PASS cone_engine** (28 checks) and **SIGNOFF FAIL btag_top**: 28 checks passed and `routing` failed on one Metal Spacing violation on M2, where the top's ECO ran the cluster-bus input `clu_in_data[31]` on M3 in the sliver between the die's west edge and `u_engine_sw`'s obstruction, outside its guides (`runs/r17_signoff.rst`).
+Its last call (call 3, commit 90ff0b3) reran the top's ECO and every stage after it in that clone and build folder; calls 1 and 2 had stopped at the top's sign-off on a scan-enable net over its slew limit and on a database written without the router's patches, both fixed in the ECO.
+Every project check passed in call 3: flat timing across both levels (setup +9.1 ps, hold +4.6 ps at SS and +5.4 ps at FF, skew 93.4 ps at SS against 100), the layout targets, the scan shift of all 147 chains, the four-state run, the cluster-bus routes, the clock layers and the engine's LEF.
+The ECO now stops on any violation its router reports (commit 2d2cbc4); the route itself still needs guides that keep the corner nets out of that sliver, and a rebuild of the top from global route.
+Run r16 (call 6, commit dd4ae8c, in r15's clone) had given SIGNOFF PASS at both levels with two flat-timing checks failing, which r17 passes.
+`signoff/pending` lists the engine views' difference from flat timing (`model_edges`); the open items below list the rest.
 
 **RTL freeze is declared at commit fc25c87.**
 Its last RTL changes make the assertions of both levels wait for eight reset edges, because gate-level runs from random starts stopped on them (run r12).
@@ -27,27 +26,28 @@ Run r11 is an estimate on the placed top of r09 with the grid of commit 37d5c6d,
 Run r13 built both levels from the frozen RTL: the engine from commit 644ea31, the top from commit 638a6db; the top's sign-off ran at commit 205437b.
 Run r14's sixth call built both levels at commit edc45e1 and signed off the engine.
 Run r15 built and signed off both levels by `make signoff` at commit 1e25c89 (call 2).
-Run r16 went on in r15's clone: its call 6 at commit dd4ae8c rebuilt the engine's views and the whole top and signed off both levels, and every r16 figure below comes from that call; the commits after dd4ae8c change the balance stage, the ECO and documents, and have not been run through `make signoff`.
+Run r16 went on in r15's clone: its call 6 at commit dd4ae8c rebuilt the engine's views and the whole top and signed off both levels.
+Run r17 is `make signoff` from a fresh clone with an empty build folder: call 1 at commit bd29d7c built everything, calls 2 and 3 reran the top's ECO and the stages after it, and every r17 figure below comes from call 3, at commit 90ff0b3. The commits after it change the ECO's router check (2d2cbc4), the engine views' input checks (b18427e, measured on r17's layout with flat timing, not run in `make signoff`) and documents.
 Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | engine setup +9.1 ps, top +24.1 ps (both signed off); flat +9.1 ps | r16 |
+| clock | 1.0 GHz at SS | engine setup +9.1 ps (signed off), top +20.1 ps (top not signed off: routing); flat +9.1 ps | r17 |
 | throughput | one 256-track, 16-jet event per 300 cycles | 257 cycles (bench `workload`) | r04, r13 |
 | read to engine port | at most 4 cycles, equal | 4, equal (RTL assertion) | bench |
 | last match to score | at most 16 cycles without conflicts | 12 by the stage count, at most 16 asserted in the RTL | bench |
 | cells | about 115,000 (an estimate; the locked ceilings are 50,000 an engine and 30,000 for the spine) | 196,483 placed (engines 40,648 each, spine 33,891), 153,332 logic cells; the planned size is corrected to these, see the specification's Cell count section | r13 |
-| SLVT share | at most 32% of cells | 20.35% flat | r16 |
+| SLVT share | at most 32% of cells | 20.19% flat | r17 |
 | engine starting utilization | 54% | 53.8% | r13 |
 | plain channels between engines | at most 12 um | 10.8 um | r13 |
 | scan chains | at most 300 flops | engine 230, spine 266 | r02, r03 |
 | coverage | 90% of lines and branches | engine 98.5% and 98.6%, top 99.2% and 99.3% | r13 |
-| insertion delay | at most 595 ps | 491.1 ps at SS (flat, with 5% derate) | r16 |
-| skew across the hierarchy | at most 100 ps | **103.7 ps at SS (missed)**, 69.0 ps at FF (flat; the SRAMs' clock pins included) | r16 |
-| spread of the four engine taps | within 20 ps | 4.7 ps at SS, 4.6 ps at FF (flat) | r16 |
-| hold buffers | under 10% of cell area | 6.80% of the flat standard-cell area (25,562 buffers, Liberty areas) | r16 |
-| static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.47% (r15); top 1.35% VDD, 1.50% VSS | r16 |
-| flat timing with parasitics | met | setup +9.1 ps at SS, hold +8.6 ps at SS and **-6.6 ps at FF (missed, one cluster-bus input)**; no pin over its slew or capacitance limit, the engines' cells included | r16 |
+| insertion delay | at most 595 ps | 489.4 ps at SS (flat, with 5% derate) | r17 |
+| skew across the hierarchy | at most 100 ps | 93.4 ps at SS, 66.0 ps at FF (flat; the SRAMs' clock pins included) | r17 |
+| spread of the four engine taps | within 20 ps | 5.3 ps at SS, 6.4 ps at FF (flat) | r17 |
+| hold buffers | under 10% of cell area | 7.21% of the flat standard-cell area (27,233 buffers, Liberty areas) | r17 |
+| static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.47% (r15); top 1.39% VDD, 1.50% VSS | r17 |
+| flat timing with parasitics | met | setup +9.1 ps at SS, hold +4.6 ps at SS and +5.4 ps at FF; no pin over its slew or capacitance limit, the engines' cells included | r17 |
 
 ## What is closed and what is open
 
@@ -55,16 +55,16 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - the specification, the interface note and the design review table
   - the RTL of both levels, frozen at commit fc25c87, the reference model and the testbench
   - mutants and coverage of both levels, in CI
-  - both levels to GDS from the frozen RTL inside the locked outline, each passed by the sign-off command in `make signoff` from a clean checkout (run r16, call 6): SIGNOFF PASS cone_engine (28 checks) and SIGNOFF PASS btag_top (29 checks)
-  - the slew at the engines' inputs: the engine views carry the limits of the cells behind each input, and flat timing counts every pin over its cell's slew or capacitance limit across both levels (none in r16; 18 on r15's layout)
-  - the cluster-bus port nets, all 1,026 within their detour limit (`make bus-routes`), the corner nets with vertical layers in their guides
-  - the top's hold on its final wires (the ECO's threshold-voltage step) and its electrical check (worst slew 288.8 ps at SS against 320)
-  - the layout targets, the scan shift of every chain, the four-state reset run, the H-tree and upper clock nets on M6 and M7 (96.7% and 90.5%), the engine tap spread (4.7 ps), and the LEF checks of the engine and of the routed top (`make check-abstract`, `make check-abstract-top`, the latter on r15's top)
+  - the engine to GDS from the frozen RTL inside the locked outline, passed by the sign-off command in `make signoff` from a fresh clone (run r17, call 3): SIGNOFF PASS cone_engine (28 checks)
+  - flat timing across both levels in `make signoff` (run r17): setup, hold at every corner, insertion, skew (93.4 ps at SS), tap spread, hold buffers, and no pin over its slew or capacitance limit
+  - the top's electrical check (worst slew 291.3 ps against 320) and its timing in sign-off (setup +20.1 ps, hold +11.5 ps), IR drop, LVS, DRC, gate-level simulation and mutants (r17, call 3)
+  - the cluster-bus port nets, all 1,026 within their detour limit (`make bus-routes`)
+  - the layout targets, the scan shift of every chain, the four-state reset run, the H-tree and upper clock nets on M6 and M7 (96.9% and 91.0%), and the LEF checks of the engine and of the routed top (`make check-abstract`, `make check-abstract-top`, the latter on r15's top)
   - hand-off views of both levels (`make handoff`) and release 1.0 (below)
 - Open:
-  - skew across the hierarchy, 103.7 ps at SS against 100 (run r16): the latest registers hang on a clock leaf whose dummy load the balance stage left 53 um from them (fixed in commit 7a1e83b), and on a leaf with one flop 36 um from its driver; the ECO's hold step now also gives the drivers of late leaves a faster threshold voltage, and on a copy of r16's routed database the ECO then read the flat skew at 94.4 ps (trial by hand, `runs/r16_signoff.rst`); neither fix has run in `make signoff`
-  - flat hold at FF, -6.6 ps on `clu_in_data[509]` into `u_station0/out_data[509]`, which the top's sign-off reads at +1.0 ps: flat timing counts the input budgets from an engine register 7.6 ps earlier than the top alone does; the ECO now repairs the 514 registers behind the cluster-bus inputs with 15 ps more hold uncertainty, and in the same trial flat hold read +5.4 ps at FF; not yet run in `make signoff`
-  - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): up to 52.6 ps of setup better than flat at SS in r16. The view writer now gives each input's setup and hold a table over its slew with the SDC's derates, and on r16's layout the largest difference fell to 20.9 ps at SS, 15.1 at TT and 11.1 at FF, all now on the engine outputs' hold, whose clock-to-output arcs `write_timing_model` takes from the late path alone; sign-off reads one view a corner, so flat timing is the reference at the engine edges (`doc/integration.rst`). The tabled views have not run in `make signoff`
+  - the top's sign-off: `routing` fails on one Metal Spacing violation on M2 in r17, `clu_in_data[31]` against `u_engine_sw`'s obstruction at 0.21, 25.26 um. The ECO's router left it and routing every net again on the same guides gave the same wire (trial, 929 s); the net's guides give M5 to M7 in one 0.57 um gcell at the die edge, and why the router left them has not been traced. The ECO now stops on such a violation; the fix belongs in the corner bus guides and needs the top rebuilt from global route
+  - the flow's own timing with `scan_en` free reads scan-enable pins 57.1 ps short of setup at SS against the 1 ns clock (r17); neither sign-off mode has such a path (`scan_en` is held in both, and shift runs at 10 ns), so only an at-speed use of scan enable, which the specification does not ask for, would need it
+  - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): up to 52.4 ps of setup better than flat at SS in r17. The view writer now gives each input's setup and hold a table over its slew with the SDC's derates (commit b18427e), and on r17's layout the largest difference fell to 20.9 ps at SS, 14.9 at TT and 11.0 at FF, all on the engine outputs, whose clock-to-output arcs `write_timing_model` takes from the late path alone; sign-off reads one view a corner, so flat timing is the reference at the engine edges (`doc/integration.rst`). The tabled views have not run in `make signoff`
 
 ## Release 1.0
 
