@@ -139,7 +139,8 @@ while 1 {
 # The router's own violations stop the stage: in run r17 (call 3) it left one, a Metal Spacing on
 # M2 between clu_in_data[31] and u_engine_sw's obstruction, and sign-off's routing check failed on
 # it. Routing every net again on the same guides gave the same wire and violation (trial on that
-# database, 929 s).
+# database, 929 s). The wire ran in the open strip of the engine's outline beside its obstruction,
+# which the floorplan now blocks (engine_edge_blockages).
 set drc_report [open $reports/eco_drc.rpt]
 set router_violations [regexp -all -line {^violation type:} [read $drc_report]]
 close $drc_report

@@ -81,6 +81,60 @@ foreach inst [$block getInsts] {
   place_macro -macro_name $name -location $location -orientation $orient
 }
 
+# ENGINE EDGE STRIPS
+# Run r17's engine LEF obstructs M1 to M5 from 0.216 um inside its west edge and 0.517 um
+# inside its south and north edges; its pins and supply straps lie within that. Run r17's ECO
+# routed a cluster-bus port net on M3 in the open strip between the die's west edge and the
+# obstruction of u_engine_sw, outside its guides, and left a Metal Spacing violation against
+# the obstruction. Each strip of an engine's outline that its obstruction leaves open is
+# blocked on the same layers, so the top routes only beside or above the engines. Returns the
+# number of blockages made.
+proc engine_edge_blockages {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set layers {}
+  set covered {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} { continue }
+    if {[lsearch $layers [$layer getName]] < 0} { lappend layers [$layer getName] }
+    lappend covered [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$layers eq {}} { error "$master_name has no routing obstruction" }
+  set x0 [tcl::mathfunc::min {*}[lmap b $covered {lindex $b 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap b $covered {lindex $b 1}]]
+  set x1 [tcl::mathfunc::max {*}[lmap b $covered {lindex $b 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap b $covered {lindex $b 3}]]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  # Strips in the master's coordinates: west, east, south, north.
+  set strips {}
+  if {$x0 > 0} { lappend strips [list 0 0 $x0 $height] }
+  if {$x1 < $width} { lappend strips [list $x1 0 $width $height] }
+  if {$y0 > 0} { lappend strips [list 0 0 $width $y0] }
+  if {$y1 < $height} { lappend strips [list 0 $y1 $width $height] }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} { continue }
+    set origin [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY MX R180}} { error "[$inst getName] is placed $orient" }
+    foreach strip $strips {
+      lassign $strip sx0 sy0 sx1 sy1
+      if {$orient in {MY R180}} { lassign [list [expr {$width - $sx1}] [expr {$width - $sx0}]] sx0 sx1 }
+      if {$orient in {MX R180}} { lassign [list [expr {$height - $sy1}] [expr {$height - $sy0}]] sy0 sy1 }
+      set rect [list [expr {[$origin xMin] + $sx0}] [expr {[$origin yMin] + $sy0}] \
+        [expr {[$origin xMin] + $sx1}] [expr {[$origin yMin] + $sy1}]]
+      foreach layer $layers {
+        odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] {*}$rect
+        incr count
+      }
+    }
+  }
+  return $count
+}
+puts "engine edges: [engine_edge_blockages cone_engine] routing blockages"
+
 # EVENT STORE
 # Both SRAMs face their pins west and meet at the centre band, where the lower one is flipped
 # north to south so that the two read-data rows land on the same channel.
