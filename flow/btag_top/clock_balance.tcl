@@ -30,7 +30,13 @@ estimate_parasitics -placement
 # read 45.3 ps ahead at SS where this estimate put it under 35 ps, and the extraction of run r13
 # read it 52.4 ps ahead, over sign-off's 50 ps.
 set register_pins [delay_early_port_registers 25.0]
-speed_slow_leaves $register_pins 50.0
+# Leaf nets whose register clock pins read over 40 ps at TT on this estimate get their drivers
+# moved or sized. Sign-off's limit is 60 ps. In run r18 (call 1) this estimate read
+# clknet_4_7__leaf_u_bcast_pipe/seed_centre_clk at 49.4 ps, under the limit of 50 that stood
+# here then, with its driver 52.6 um from its six sinks; on the routed wires sign-off read
+# 68.1 ps at TT (1.38 times the estimate) and failed its clock check on five of the pins. The
+# next slowest leaf read 35.4 ps here.
+speed_slow_leaves $register_pins 40.0
 split_slow_nets 17 270.0 ss
 detailed_placement
 

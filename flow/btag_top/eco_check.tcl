@@ -33,6 +33,18 @@ read_sdc_strict constraints/btag_top.func.sdc
 unset_case_analysis [get_ports scan_en]
 read_spef $build/eco_final.spef
 
+# Sign-off holds the slew at the registers' clock pins to 60 ps at TT, which the SDC does not
+# set, so the slew violations above leave it out: in run r18 (call 1) five flops of one leaf net
+# read 68.1 ps at TT in sign-off, after this check had passed.
+set clock_slew_limit 60.0
+set slow_clock_pins {}
+if {$corner eq "tt"} {
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "name==CLK"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew_limit} { lappend slow_clock_pins [format "%s %.1f ps" [get_full_name $pin] $slew] }
+  }
+}
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set slews [sta::max_slew_violation_count]
@@ -46,6 +58,10 @@ report_checks -path_delay max -group_path_count 5 -format end > $reports/eco_che
 close $result
 if {$setup < $repair_setup - $tolerance || $hold < $repair_hold - $tolerance} {
   error [format "eco check %s: the final wires read more than %.0f ps worse than the repair" $corner $tolerance]
+}
+if {[llength $slow_clock_pins] > 0} {
+  puts [join $slow_clock_pins "\n"]
+  error "eco check $corner: [llength $slow_clock_pins] register clock pins over $clock_slew_limit ps"
 }
 # A pin over its slew limit fails sign-off's electrical check (run r17: 30 at FF, passed here).
 if {$slews > 0} {
