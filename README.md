@@ -7,11 +7,9 @@ The top `btag_top` holds the spine, the event store and the four stations of the
 
 ![btag_top routed](runs/btag_top_routed.png)
 
-**The design is not signed off.** The latest `make signoff`, run r17 in a fresh clone with an empty build folder, ended with **SIGNOFF PASS cone_engine** (28 checks) and **SIGNOFF FAIL btag_top**: 28 checks passed and `routing` failed on one Metal Spacing violation on M2, where the top's ECO ran the cluster-bus input `clu_in_data[31]` on M3 in the sliver between the die's west edge and `u_engine_sw`'s obstruction, outside its guides (`runs/r17_signoff.rst`).
-Its last call (call 3, commit 90ff0b3) reran the top's ECO and every stage after it in that clone and build folder; calls 1 and 2 had stopped at the top's sign-off on a scan-enable net over its slew limit and on a database written without the router's patches, both fixed in the ECO.
-Every project check passed in call 3: flat timing across both levels (setup +9.1 ps, hold +4.6 ps at SS and +5.4 ps at FF, skew 93.4 ps at SS against 100), the layout targets, the scan shift of all 147 chains, the four-state run, the cluster-bus routes, the clock layers and the engine's LEF.
-The ECO now stops on any violation its router reports (commit 2d2cbc4); the route itself still needs guides that keep the corner nets out of that sliver, and a rebuild of the top from global route.
-Run r16 (call 6, commit dd4ae8c, in r15's clone) had given SIGNOFF PASS at both levels with two flat-timing checks failing, which r17 passes.
+**The design is not signed off.** The latest `make signoff` is run r18, in a fresh clone with an empty build folder (`runs/r18_signoff.rst`). Its call 1 (commit 7855717) built both levels from nothing and gave **SIGNOFF PASS cone_engine** (28 checks); the top's sign-off passed `routing`, which failed in r17, and failed `clocks` on five register clock pins of one leaf net at 68.1 ps at TT against 60, and the call was stopped there. Call 2 (commit 5467aa5) reruns the top from its balance stage with the fix; its results are not recorded yet.
+Run r17 (commit 90ff0b3, call 3) ended with SIGNOFF PASS cone_engine and SIGNOFF FAIL btag_top on one routing violation, with every project check passing; the figures below are r17's where they name it.
+The routing violation of r17 lay in an open strip of `u_engine_sw`'s outline beside its obstruction, at the die's west edge; the top's floorplan now blocks such strips (commit 7855717), and r18's top passed `routing`.
 `signoff/pending` lists the engine views' difference from flat timing (`model_edges`); the open items below list the rest.
 
 **RTL freeze is declared at commit fc25c87.**
@@ -28,6 +26,7 @@ Run r14's sixth call built both levels at commit edc45e1 and signed off the engi
 Run r15 built and signed off both levels by `make signoff` at commit 1e25c89 (call 2).
 Run r16 went on in r15's clone: its call 6 at commit dd4ae8c rebuilt the engine's views and the whole top and signed off both levels.
 Run r17 is `make signoff` from a fresh clone with an empty build folder: call 1 at commit bd29d7c built everything, calls 2 and 3 reran the top's ECO and the stages after it, and every r17 figure below comes from call 3, at commit 90ff0b3. The commits after it change the ECO's router check (2d2cbc4), the engine views' input checks (b18427e, measured on r17's layout with flat timing, not run in `make signoff`) and documents.
+Run r18 is `make signoff` from another fresh clone: call 1 at commit 7855717, call 2 at commit 5467aa5 from the top's balance stage; the table still holds r17's figures.
 Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
@@ -62,9 +61,9 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - the layout targets, the scan shift of every chain, the four-state reset run, the H-tree and upper clock nets on M6 and M7 (96.9% and 91.0%), and the LEF checks of the engine and of the routed top (`make check-abstract`, `make check-abstract-top`, the latter on r15's top)
   - hand-off views of both levels (`make handoff`) and release 1.0 (below)
 - Open:
-  - the top's sign-off: `routing` fails on one Metal Spacing violation on M2 in r17, `clu_in_data[31]` against `u_engine_sw`'s obstruction at 0.21, 25.26 um. The ECO's router left it and routing every net again on the same guides gave the same wire (trial, 929 s); the net's guides give M5 to M7 in one 0.57 um gcell at the die edge, and why the router left them has not been traced. The ECO now stops on such a violation; the fix belongs in the corner bus guides and needs the top rebuilt from global route
+  - the top's sign-off: `clocks` failed in r18 call 1 on five flops of `clknet_4_7__leaf_u_bcast_pipe/seed_centre_clk` (68.1 ps at TT against 60), whose driver the balance stage left 52.6 um from them because the placement estimate read 49.4 ps against its limit of 50; the limit is now 40 ps and the ECO check fails on any register clock pin over 60 ps at TT (commit 5467aa5), in r18 call 2
   - the flow's own timing with `scan_en` free reads scan-enable pins 57.1 ps short of setup at SS against the 1 ns clock (r17); neither sign-off mode has such a path (`scan_en` is held in both, and shift runs at 10 ns), so only an at-speed use of scan enable, which the specification does not ask for, would need it
-  - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): up to 52.4 ps of setup better than flat at SS in r17. The view writer now gives each input's setup and hold a table over its slew with the SDC's derates (commit b18427e), and on r17's layout the largest difference fell to 20.9 ps at SS, 14.9 at TT and 11.0 at FF, all on the engine outputs, whose clock-to-output arcs `write_timing_model` takes from the late path alone; sign-off reads one view a corner, so flat timing is the reference at the engine edges (`doc/integration.rst`). The tabled views have not run in `make signoff`
+  - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): up to 52.4 ps of setup better than flat at SS in r17. The view writer now gives each input's setup and hold a table over its slew with the SDC's derates (commit b18427e), and on r17's layout the largest difference fell to 20.9 ps at SS, 14.9 at TT and 11.0 at FF, all on the engine outputs, whose clock-to-output arcs `write_timing_model` takes from the late path alone; sign-off reads one view a corner, so flat timing is the reference at the engine edges (`doc/integration.rst`). Run r18 (call 1) is the first `make signoff` with the tabled views; flat timing on its views, run by hand, read 20.9, 15.0 and 11.1 ps at SS, TT and FF
 
 ## Release 1.0
 
