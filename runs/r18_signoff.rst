@@ -4,7 +4,7 @@ r18: make signoff from a fresh clone with an empty build folder
 This run is ``make signoff`` in a fresh clone of main at commit 7855717, with ``build/`` linked to a new, empty cache folder.
 It is the first ``make signoff`` with the engine views that give each input's setup and hold a table over its slew (commit b18427e), and with the top floorplan's blockages over the open strips of the engines' outlines (commit 7855717), the fix for run r17's one routing violation.
 The first call built both levels from nothing; the top's sign-off passed ``routing`` and failed ``clocks`` on five register clock pins of one leaf net.
-The second call went on in the same clone and build folder with a fix to the balance stage and a new check in the ECO, and reran the top from its balance stage.
+The second call went on in the same clone and build folder with a fix to the balance stage and a new check in the ECO, and reran the top from its balance stage: the top's sign-off passed ``clocks`` and every other check that had ended when this record was written, and flat timing on its views fails ``flat_skew`` (121.2 ps at SS against 100).
 
 Calls of make signoff
 ---------------------
@@ -95,4 +95,59 @@ With the tabled views in the run, ``model_edges`` reads 20.9 / 15.0 / 11.1 ps at
 Call 2
 ------
 
-Call 2 started at commit 5467aa5 in the same clone; its results are not part of this record yet.
+Call 2 at commit 5467aa5 reran the top from its balance stage, in the same clone and build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - call 1
+     - call 2
+   * - balance
+     - five leaf drivers moved
+     - six: ``clkbuf_4_7__f`` too (49.3 ps at TT on the estimate, moved 52.6 um to its six sinks with its dummy load)
+   * - global route, after repair
+     - setup +13.0 ps, hold +11.0 ps at SS, hold +7.6 ps at FF
+     - setup +6.0 ps, hold +12.5 ps at SS, hold +5.3 ps at FF; no overflow
+   * - detailed route
+     - 1,825 s, no violation
+     - 2,810 s, no violation (26 to 33 violations on M5 held from the 5th to the 26th iteration)
+   * - ECO repair
+     - 2,655 hold buffers; after it hold +15.5 / +20.3 / +15.0 ps
+     - 2,780 hold buffers; after it setup +4.6 / +150.2 / +214.7 ps and hold +22.5 / +18.3 / +15.0 ps at SS / TT / FF
+   * - ECO routing
+     - no violation, no net over 300 ps; 2,204 s for the stage
+     - no violation, no net over 300 ps; 3,230 s for the stage
+   * - ECO hold step
+     - latest register 495.3 ps at SS before the step (12 leaves over its target), 488.7 ps after, 14 leaf drivers faster
+     - latest register 523.5 ps at SS before the step (42 leaves over its target of 486.0 ps), 515.1 ps after, 42 leaf drivers faster; hold +26.3 / +13.2 / +3.5 ps at SS / TT / FF
+   * - ECO checks
+     - passed
+     - passed at every corner, with no register clock pin over 60 ps at TT
+
+The latest register is ``u_bcast_pipe/seed_data[18]``, on ``clknet_4_11__leaf_u_bcast_pipe/seed_centre_clk``, whose driver the balance stage moved 79.8 um in both calls.
+Its clock path at SS on the ECO's wires (``report_checks -format full_clock_expanded``) has the same buffers in both calls (``clkbuf_4_11__f`` in SLVT in call 2, after the hold step): 1.9 ps later in call 2 at ``htree_centre`` and 6.2 ps later at ``clkbuf_1_1_0`` of the gated tree (1,356.7 against 1,350.5 ps on the 1 ns edge).
+The stage from ``clkbuf_3_5_0`` (at 155.9, 162.0 um in the spine) to ``clkbuf_4_11__f`` (at 113.2, 198.5 um) is the difference: that net loaded 26.3 fF against 17.5 fF in call 1, with both buffers where they were in call 1 to within 0.3 um, and ``clkbuf_4_11__f``'s stage took 58.5 ps against 35.5 ps.
+The routing of this 80 um upper net of the gated tree, which has no straight guides, came out longer in call 2, and the leaf ended 29 ps later than in call 1.
+
+Flat timing on call 2's views, run by hand on copies while the call's sign-off ran (``scripts/flat_timing.sh``): 110 passed, 6 open (``model_edges``), 4 failed, all ``flat_skew``::
+
+   FAIL func SS flat_skew: skew 121.2 ps over 28979 clk registers (394.0 to 515.1 ps), limit 100 ps
+   FAIL func TT flat_skew: skew 100.3 ps over 28979 clk registers (289.5 to 389.8 ps), limit 100 ps
+
+(the same in shift mode); 91.6 ps at FF.
+Setup +9.1 ps at SS; hold +9.8 / +10.1 / +3.5 ps at SS / TT / FF; insertion 515.1 ps at SS; tap spread 12.7 ps at SS, 10.3 ps at FF; hold buffers 27,723, 7.32%; no pin over its slew or capacitance limit; ``model_edges`` 20.9 / 15.0 / 11.1 ps.
+
+The fix is not made in this run. The upper nets of the gated trees that the moved leaf drivers hang on run up to 80 um across the spine; like the H-tree's legs, they need straight guides on M6 and M7 in the global-route stage and the ECO, or the balance stage needs to time them on routed wires, so that their routing cannot move a leaf by 29 ps between builds.
+
+The top's sign-off in call 2 passed 26 checks, among them ``clocks`` (16 of 16 items; the slowest register clock pin at TT now reads 34.3 ps, ``u_bcast_pipe/seed_data[17]``), ``routing``, ``electrical``, ``slack``, ``lvs``, ``ir``, ``power`` and ``gatesim``::
+
+   PASS  slack        36 of 36 items passed, 494 s
+   PASS  lvs          7 of 7 items passed, 522 s
+   PASS  routing      6 of 6 items passed, 782 s
+   PASS  clocks       16 of 16 items passed, 1235 s
+   PASS  ir           2 of 2 items passed, 1459 s
+   PASS  gatesim      20 of 20 items passed, 1676 s
+
+``drc`` (101 of its 174 windows done) and ``mutants`` were still running when this record was written, so the top has no SIGNOFF line from call 2 here, ``runs/signoff.csv`` was not renewed (sign-off writes it at its end), and the project's checks of the call had not started: its flat timing would read the views that the by-hand run above read, and fail ``flat_skew``.
+The engine's sign-off in call 2 passed its 28 checks again.

@@ -190,13 +190,13 @@ Hold is not judged before the clock tree.
      - ``r17_signoff.rst``
    * - r18
      - both
-     - make signoff from a fresh clone with an empty build folder (call 1 at 7855717): engine edge strips blocked on M1 to M5, engine views with slew tables; call 2 at 5467aa5 from the top's balance stage, not yet recorded
-     - +9.1 (engine and flat, call 1)
+     - make signoff from a fresh clone with an empty build folder (call 1 at 7855717): engine edge strips blocked on M1 to M5, engine views with slew tables; call 2 at 5467aa5 from the top's balance stage: leaf drivers moved from 40 ps at TT, ECO check on register clock pins
+     - +9.1 (engine and flat)
      - 0
-     - +9.8 (top at FF, ECO hold step, call 1); flat +5.4 (FF)
+     - +3.5 (top at FF, ECO hold step, call 2); flat +3.5 (FF)
      - 0
-     - 0 (call 1, sign-off's routing passed)
-     - call 1: SIGNOFF PASS cone_engine (28); top stopped after failing ``clocks`` (5 register clock pins at 68.1 ps at TT against 60); flat timing by hand: 114 passed, 6 open, skew 95.7 ps at SS
+     - 0 (sign-off's routing passed in both calls)
+     - call 1: SIGNOFF PASS cone_engine (28), top failed ``clocks`` (68.1 ps at TT); call 2: top passed 26 checks with ``clocks``, ``drc`` and ``mutants`` unfinished when recorded; flat skew 121.2 ps at SS (failed)
      - ``r18_signoff.rst``
 
-Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r17, the same engine as in r15 and r16) and ``btag_top_routed.png`` (r17, call 3); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.
+Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r18, the same engine as in r15 to r17) and ``btag_top_routed.png`` (r18, call 2); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.

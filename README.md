@@ -7,9 +7,8 @@ The top `btag_top` holds the spine, the event store and the four stations of the
 
 ![btag_top routed](runs/btag_top_routed.png)
 
-**The design is not signed off.** The latest `make signoff` is run r18, in a fresh clone with an empty build folder (`runs/r18_signoff.rst`). Its call 1 (commit 7855717) built both levels from nothing and gave **SIGNOFF PASS cone_engine** (28 checks); the top's sign-off passed `routing`, which failed in r17, and failed `clocks` on five register clock pins of one leaf net at 68.1 ps at TT against 60, and the call was stopped there. Call 2 (commit 5467aa5) reruns the top from its balance stage with the fix; its results are not recorded yet.
-Run r17 (commit 90ff0b3, call 3) ended with SIGNOFF PASS cone_engine and SIGNOFF FAIL btag_top on one routing violation, with every project check passing; the figures below are r17's where they name it.
-The routing violation of r17 lay in an open strip of `u_engine_sw`'s outline beside its obstruction, at the die's west edge; the top's floorplan now blocks such strips (commit 7855717), and r18's top passed `routing`.
+**The design is not signed off.** The latest `make signoff` is run r18, in a fresh clone with an empty build folder (`runs/r18_signoff.rst`). Call 1 (commit 7855717) built both levels from nothing and gave **SIGNOFF PASS cone_engine** (28 checks); the top's sign-off passed `routing`, which had failed in r17, and failed `clocks` on five register clock pins of one leaf net (68.1 ps at TT against 60). Call 2 (commit 5467aa5) reran the top from its balance stage with that fix: the top's sign-off passed `clocks` and the 25 other checks that had ended when this was written (`drc` and `mutants` were still running, so there is no SIGNOFF line for the top from it), and flat timing failed `flat_skew`, 121.2 ps at SS and 100.3 ps at TT against 100, because the routing of one 80 um upper net of a gated tree came out longer and made one leaf 29 ps later than in call 1.
+Run r17 (commit 90ff0b3, call 3) had ended with SIGNOFF PASS cone_engine and SIGNOFF FAIL btag_top on one routing violation, with every project check passing.
 `signoff/pending` lists the engine views' difference from flat timing (`model_edges`); the open items below list the rest.
 
 **RTL freeze is declared at commit fc25c87.**
@@ -26,7 +25,7 @@ Run r14's sixth call built both levels at commit edc45e1 and signed off the engi
 Run r15 built and signed off both levels by `make signoff` at commit 1e25c89 (call 2).
 Run r16 went on in r15's clone: its call 6 at commit dd4ae8c rebuilt the engine's views and the whole top and signed off both levels.
 Run r17 is `make signoff` from a fresh clone with an empty build folder: call 1 at commit bd29d7c built everything, calls 2 and 3 reran the top's ECO and the stages after it, and every r17 figure below comes from call 3, at commit 90ff0b3. The commits after it change the ECO's router check (2d2cbc4), the engine views' input checks (b18427e, measured on r17's layout with flat timing, not run in `make signoff`) and documents.
-Run r18 is `make signoff` from another fresh clone: call 1 at commit 7855717, call 2 at commit 5467aa5 from the top's balance stage; the table still holds r17's figures.
+Run r18 is `make signoff` from another fresh clone: call 1 at commit 7855717 built everything, call 2 at commit 5467aa5 reran the top from its balance stage. The table holds r17's figures, with r18's beside them where they are worse.
 Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
@@ -42,7 +41,7 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
 | scan chains | at most 300 flops | engine 230, spine 266 | r02, r03 |
 | coverage | 90% of lines and branches | engine 98.5% and 98.6%, top 99.2% and 99.3% | r13 |
 | insertion delay | at most 595 ps | 489.4 ps at SS (flat, with 5% derate) | r17 |
-| skew across the hierarchy | at most 100 ps | 93.4 ps at SS, 66.0 ps at FF (flat; the SRAMs' clock pins included) | r17 |
+| skew across the hierarchy | at most 100 ps | 93.4 ps at SS, 66.0 ps at FF (flat; the SRAMs' clock pins included); **121.2 ps at SS, 100.3 ps at TT, 91.6 ps at FF in r18 call 2, over the limit** | r17, r18 |
 | spread of the four engine taps | within 20 ps | 5.3 ps at SS, 6.4 ps at FF (flat) | r17 |
 | hold buffers | under 10% of cell area | 7.21% of the flat standard-cell area (27,233 buffers, Liberty areas) | r17 |
 | static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.47% (r15); top 1.39% VDD, 1.50% VSS | r17 |
@@ -55,15 +54,15 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - the RTL of both levels, frozen at commit fc25c87, the reference model and the testbench
   - mutants and coverage of both levels, in CI
   - the engine to GDS from the frozen RTL inside the locked outline, passed by the sign-off command in `make signoff` from a fresh clone (run r17, call 3): SIGNOFF PASS cone_engine (28 checks)
-  - flat timing across both levels in `make signoff` (run r17): setup, hold at every corner, insertion, skew (93.4 ps at SS), tap spread, hold buffers, and no pin over its slew or capacitance limit
+  - flat timing across both levels in `make signoff` (run r17, and r18's views by hand): setup, hold at every corner, insertion, tap spread, hold buffers, and no pin over its slew or capacitance limit; skew passed in r17 and fails in r18 call 2 (open, below)
   - the top's electrical check (worst slew 291.3 ps against 320) and its timing in sign-off (setup +20.1 ps, hold +11.5 ps), IR drop, LVS, DRC, gate-level simulation and mutants (r17, call 3)
   - the cluster-bus port nets, all 1,026 within their detour limit (`make bus-routes`)
   - the layout targets, the scan shift of every chain, the four-state reset run, the H-tree and upper clock nets on M6 and M7 (96.9% and 91.0%), and the LEF checks of the engine and of the routed top (`make check-abstract`, `make check-abstract-top`, the latter on r15's top)
   - hand-off views of both levels (`make handoff`) and release 1.0 (below)
 - Open:
-  - the top's sign-off: `clocks` failed in r18 call 1 on five flops of `clknet_4_7__leaf_u_bcast_pipe/seed_centre_clk` (68.1 ps at TT against 60), whose driver the balance stage left 52.6 um from them because the placement estimate read 49.4 ps against its limit of 50; the limit is now 40 ps and the ECO check fails on any register clock pin over 60 ps at TT (commit 5467aa5), in r18 call 2
-  - the flow's own timing with `scan_en` free reads scan-enable pins 57.1 ps short of setup at SS against the 1 ns clock (r17); neither sign-off mode has such a path (`scan_en` is held in both, and shift runs at 10 ns), so only an at-speed use of scan enable, which the specification does not ask for, would need it
-  - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): up to 52.4 ps of setup better than flat at SS in r17. The view writer now gives each input's setup and hold a table over its slew with the SDC's derates (commit b18427e), and on r17's layout the largest difference fell to 20.9 ps at SS, 14.9 at TT and 11.0 at FF, all on the engine outputs, whose clock-to-output arcs `write_timing_model` takes from the late path alone; sign-off reads one view a corner, so flat timing is the reference at the engine edges (`doc/integration.rst`). Run r18 (call 1) is the first `make signoff` with the tabled views; flat timing on its views, run by hand, read 20.9, 15.0 and 11.1 ps at SS, TT and FF
+  - flat skew across the hierarchy: 121.2 ps at SS and 100.3 ps at TT in r18 call 2, against 100 (93.4 ps in r17, 95.7 ps in r18 call 1). The latest leaf, `clknet_4_11__leaf_u_bcast_pipe/seed_centre_clk`, hangs on an 80 um upper net of the gated tree (`clkbuf_3_5_0` to the moved leaf driver), which loaded 26.3 fF in call 2 against 17.5 fF in call 1 with the same placement; those upper nets need straight guides, as the H-tree has, or timing on routed wires in the balance stage. Not yet fixed
+  - the flow's own timing with `scan_en` free reads scan-enable pins short of setup at SS against the 1 ns clock (57.1 ps in r17, 12.2 ps in r18 call 2); neither sign-off mode has such a path (`scan_en` is held in both, and shift runs at 10 ns), so only an at-speed use of scan enable, which the specification does not ask for, would need it
+  - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): up to 52.4 ps of setup better than flat at SS in r17. The view writer now gives each input's setup and hold a table over its slew with the SDC's derates (commit b18427e), and on r17's layout the largest difference fell to 20.9 ps at SS, 14.9 at TT and 11.0 at FF, all on the engine outputs, whose clock-to-output arcs `write_timing_model` takes from the late path alone; sign-off reads one view a corner, so flat timing is the reference at the engine edges (`doc/integration.rst`). Run r18 is the first `make signoff` with the tabled views; flat timing on the views of both its calls read 20.9, 15.0 and 11.1 ps at SS, TT and FF
 
 ## Release 1.0
 
