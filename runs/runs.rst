@@ -196,7 +196,7 @@ Hold is not judged before the clock tree.
      - +3.5 (top at FF, ECO hold step, call 2); flat +3.5 (FF)
      - 0
      - 0 (sign-off's routing passed in both calls)
-     - call 1: SIGNOFF PASS cone_engine (28), top failed ``clocks`` (68.1 ps at TT); call 2: top passed 26 checks with ``clocks``, ``drc`` and ``mutants`` unfinished when recorded; flat skew 121.2 ps at SS (failed)
+     - call 1: SIGNOFF PASS cone_engine (28), top failed ``clocks`` (68.1 ps at TT); call 2: SIGNOFF PASS cone_engine (28) and SIGNOFF PASS btag_top (29; setup +23.7 ps, hold +3.5 ps); flat skew 121.2 ps at SS (failed)
      - ``r18_signoff.rst``
 
 Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r18, the same engine as in r15 to r17) and ``btag_top_routed.png`` (r18, call 2); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.

@@ -7,7 +7,7 @@ The top `btag_top` holds the spine, the event store and the four stations of the
 
 ![btag_top routed](runs/btag_top_routed.png)
 
-**The design is not signed off.** The latest `make signoff` is run r18, in a fresh clone with an empty build folder (`runs/r18_signoff.rst`). Call 1 (commit 7855717) built both levels from nothing and gave **SIGNOFF PASS cone_engine** (28 checks); the top's sign-off passed `routing`, which had failed in r17, and failed `clocks` on five register clock pins of one leaf net (68.1 ps at TT against 60). Call 2 (commit 5467aa5) reran the top from its balance stage with that fix: the top's sign-off passed `clocks` and the 25 other checks that had ended when this was written (`drc` and `mutants` were still running, so there is no SIGNOFF line for the top from it), and flat timing on its views, run by hand, fails `flat_skew`, 121.2 ps at SS and 100.3 ps at TT against 100, because the routing of one 80 um upper net of a gated tree came out longer and made one leaf 29 ps later than in call 1.
+**The design is not signed off.** The latest `make signoff` is run r18, in a fresh clone with an empty build folder (`runs/r18_signoff.rst`). Call 1 (commit 7855717) built both levels from nothing and gave **SIGNOFF PASS cone_engine** (28 checks); the top's sign-off passed `routing`, which had failed in r17, and failed `clocks` on five register clock pins of one leaf net (68.1 ps at TT against 60). Call 2 (commit 5467aa5) reran the top from its balance stage with that fix: **SIGNOFF PASS cone_engine** and **SIGNOFF PASS btag_top** (29 checks; setup +23.7 ps, hold +3.5 ps, 158.8 mW), and flat timing on its views, run by hand, fails `flat_skew`, 121.2 ps at SS and 100.3 ps at TT against 100, because the routing of one 80 um upper net of a gated tree came out longer and made one leaf 29 ps later than in call 1.
 Run r17 (commit 90ff0b3, call 3) had ended with SIGNOFF PASS cone_engine and SIGNOFF FAIL btag_top on one routing violation, with every project check passing.
 `signoff/pending` lists the engine views' difference from flat timing (`model_edges`); the open items below list the rest.
 
