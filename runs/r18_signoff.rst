@@ -156,3 +156,9 @@ The top's sign-off in call 2 passed all its checks, ``clocks`` among them (16 of
 ``runs/signoff.csv`` was renewed by this sign-off (``--record``).
 The call's project checks (flat timing and the rest) had started but not ended when this record was written; its flat timing reads the views that the by-hand run above read, and so fails ``flat_skew``, which makes ``make signoff`` end with an error.
 The engine's sign-off in call 2 passed its 28 checks again.
+
+The project's checks of call 2 ended after this record's first version: ``flat-timing`` 110 passed, 6 open, 4 failed (``flat_skew``, as above); ``targets`` 5 passed; ``scan-shift`` 147 chains passed; ``four-state`` 6 passed; ``clock-layers`` passed (H-tree 96.7% on M6 and M7, upper nets 89.4%); ``check-abstract`` passed; and ``bus-routes`` **failed**::
+
+   1026 cluster-bus port nets, 5 longer than 1.15 times their straight distance plus 5 um: clu_in_data[18] clu_out_data[17] clu_out_data[18] clu_out_data[32] clu_out_data[6]
+
+These are low bits of the south corner nets, whose port cells stand below the engines; with the engines' edge strips blocked they route round by M7 (the trial's ``clu_in_data[31]``, for one). Not yet traced or fixed. ``make signoff`` ended with ``Error 1``.

@@ -61,6 +61,7 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - hand-off views of both levels (`make handoff`) and release 1.0 (below)
 - Open:
   - flat skew across the hierarchy: 121.2 ps at SS and 100.3 ps at TT in r18 call 2, against 100 (93.4 ps in r17, 95.7 ps in r18 call 1). The latest leaf, `clknet_4_11__leaf_u_bcast_pipe/seed_centre_clk`, hangs on an 80 um upper net of the gated tree (`clkbuf_3_5_0` to the moved leaf driver), which loaded 26.3 fF in call 2 against 17.5 fF in call 1 with the same placement; those upper nets need straight guides, as the H-tree has, or timing on routed wires in the balance stage. Not yet fixed
+  - `make bus-routes` fails in r18 call 2: five low-bit cluster-bus port nets (clu_in_data[18], clu_out_data[6], [17], [18], [32]) are over their detour limit, most likely from the routing round the engine edge blockages; not yet traced
   - the flow's own timing with `scan_en` free reads scan-enable pins short of setup at SS against the 1 ns clock (57.1 ps in r17, 12.2 ps in r18 call 2); neither sign-off mode has such a path (`scan_en` is held in both, and shift runs at 10 ns), so only an at-speed use of scan enable, which the specification does not ask for, would need it
   - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): up to 52.4 ps of setup better than flat at SS in r17. The view writer now gives each input's setup and hold a table over its slew with the SDC's derates (commit b18427e), and on r17's layout the largest difference fell to 20.9 ps at SS, 14.9 at TT and 11.0 at FF, all on the engine outputs, whose clock-to-output arcs `write_timing_model` takes from the late path alone; sign-off reads one view a corner, so flat timing is the reference at the engine edges (`doc/integration.rst`). Run r18 is the first `make signoff` with the tabled views; flat timing on the views of both its calls read 20.9, 15.0 and 11.1 ps at SS, TT and FF
 
