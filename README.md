@@ -56,7 +56,7 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - the engine to GDS from the frozen RTL inside the locked outline, passed by the sign-off command in `make signoff` from a fresh clone (run r17, call 3): SIGNOFF PASS cone_engine (28 checks)
   - flat timing across both levels in `make signoff` (run r17, and r18's views by hand): setup, hold at every corner, insertion, tap spread, hold buffers, and no pin over its slew or capacitance limit; skew passed in r17 and fails in r18 call 2 (open, below)
   - the top's electrical check (worst slew 291.3 ps against 320) and its timing in sign-off (setup +20.1 ps, hold +11.5 ps), IR drop, LVS, DRC, gate-level simulation and mutants (r17, call 3)
-  - the cluster-bus port nets, all 1,026 within their detour limit (`make bus-routes`)
+  - the cluster-bus port nets, all 1,026 within their detour limit in r17 (`make bus-routes`; five over it in r18, open below)
   - the layout targets, the scan shift of every chain, the four-state reset run, the H-tree and upper clock nets on M6 and M7 (96.9% and 91.0%), and the LEF checks of the engine and of the routed top (`make check-abstract`, `make check-abstract-top`, the latter on r15's top)
   - hand-off views of both levels (`make handoff`) and release 1.0 (below)
 - Open:
