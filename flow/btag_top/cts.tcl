@@ -40,12 +40,29 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK BUFFERS
-# Each buffer is put on the site and row nearest its point, below any macro it would fall into.
+# Each buffer is put on the site and row nearest its point. A point inside a macro's keepout goes
+# to the keepout's nearest edge. Until run r19 it always went to the bottom edge: the clock pin of
+# u_event_store/g_buffer[1] (R0) stands 0.7 um under the top of its keepout and 0.3 um inside its
+# west side, and its buffer landed 49 um below it, at the foot of the SRAM. In run r18 (call 2)
+# that wire, 105 um on M2 to M5, brought the SRAM's clock 70 ps after its buffer's output, at
+# 497.2 ps against 377.4 ps wanted: one of the latest clk pins of the design, and its input
+# registers then needed hold buffers in place of the clock lead. The other SRAM (MX) has its pin
+# near the bottom edge, where the old rule served. In run r18's tree database no other tree buffer
+# stands at the foot of a keepout.
 proc clock_buffer {name master x y input output} {
   global db block keepouts row_height site_width core
+  set width [[$db findMaster $master] getWidth]
   foreach box $keepouts {
     lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set y $y0 }
+    if {!($x > $x0 && $x < $x1 && $y > $y0 && $y < $y1)} { continue }
+    set edges [list [list [expr {$x - $x0}] west] [list [expr {$x1 - $x}] east] \
+      [list [expr {$y - $y0}] south] [list [expr {$y1 - $y}] north]]
+    switch [lindex [lsort -integer -index 0 $edges] 0 1] {
+      west { set x [expr {$x0 - $width}] }
+      east { set x $x1 }
+      south { set y [expr {$y0 - $row_height}] }
+      north { set y [expr {$y1 + $row_height - 1}] }
+    }
   }
   set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
   set x [expr {($x / $site_width) * $site_width}]

@@ -105,7 +105,10 @@ set before [corner_figures before]
 # LVT to SLVT), which changes no wire. A swap stands only if setup into the leaf's registers (D
 # and SI) stays at least SETUP_GUARD ps and hold through their outputs at least TARGET ps at
 # every corner. On call 6's database four swaps brought the latest register to 484.0 ps.
-set skew_limit 92.0
+# The engines' earliest registers are not in this session: in run r18 (call 2) flat timing read
+# them from 395.4 ps (SRAM clock pins of u_engine_sw), 1.4 ps after the top's earliest, so the
+# limit leaves 10 ps to the 100 ps of flat timing.
+set skew_limit 90.0
 
 proc faster_cell {name} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
@@ -154,6 +157,53 @@ proc leaf_slack {registers} {
   return [list $setup $hold]
 }
 
+# A leaf whose driver is already the fastest flavour, or whose registers stay late, goes on to its
+# parent buffers up the tree, to the clock gate or the H-tree: in run r18 (call 2) both leaves of
+# clkbuf_3_5_0_u_bcast_pipe/seed_centre_clk were at SLVT after the first round and still the
+# latest of the design, 29 ps over the limit. A parent's swap is timed over every register below
+# it. No swap stands that brings any top register earlier than the earliest of the round, since
+# the earliest sets the skew too (in that call sram_clock_buffer_0 was sped like a leaf).
+
+# The registers, clock gates and SRAMs that a clock buffer reaches through buffers.
+proc registers_below {inst} {
+  set found {}
+  set cells [list $inst]
+  while {[llength $cells]} {
+    set cells [lassign $cells cell]
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]] \
+      -filter "direction==input"] {
+      set load [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $load ref_name]]} {
+        lappend cells $load
+      } else {
+        lappend found $load
+      }
+    }
+  }
+  return $found
+}
+
+# The buffer that drives a buffer's input, or nothing at a clock gate, a port or the H-tree.
+proc parent_buffer {inst} {
+  set input [get_pins -of_objects $inst -filter "direction==input"]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+  if {$driver eq "" || [$driver is_top_level_port]} { return {} }
+  set parent [get_cells -of_objects $driver]
+  if {![string match BUF* [get_property $parent ref_name]] || [string match htree_* [get_full_name $parent]]} {
+    return {}
+  }
+  return $parent
+}
+
+proc latest_of {net} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} { set latest [expr {max($latest, $arrival)}] }
+  }
+  return $latest
+}
+
 set sped 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set all [register_arrivals]
@@ -170,26 +220,35 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     {*}$earliest {*}[lindex $all end] [dict size $leaves] $limit]
   set progress 0
   dict for {name net} $leaves {
-    set driver [get_cells $name]
-    set cell [get_property $driver ref_name]
-    set faster [faster_cell $cell]
-    if {$faster eq ""} { continue }
-    set registers [get_cells -of_objects [get_pins -of_objects $net -filter "direction==input"]]
-    replace_cell $driver $faster
-    lassign [leaf_slack $registers] setup hold
-    if {$setup < $setup_guard || $hold < $target} {
-      replace_cell $driver $cell
-      puts [format "eco skew: %s kept as %s (setup %.1f ps, hold %.1f ps with %s)" $name $cell $setup $hold $faster]
-      continue
+    # An earlier swap in this round may have brought the leaf under the limit already.
+    if {[latest_of $net] <= $limit} { continue }
+    set candidate [get_cells $name]
+    while {$candidate ne ""} {
+      set candidate_name [get_full_name $candidate]
+      set cell [get_property $candidate ref_name]
+      set faster [faster_cell $cell]
+      if {$faster ne "" && [string match BUF* $cell]} {
+        replace_cell $candidate $faster
+        lassign [leaf_slack [registers_below $candidate]] setup hold
+        set now_earliest [lindex [register_arrivals] 0 0]
+        if {$setup >= $setup_guard && $hold >= $target && $now_earliest >= [lindex $earliest 0] - 0.05} {
+          puts [format "eco skew: %s %s to %s for %s (setup %.1f ps, hold %.1f ps)" $candidate_name $cell $faster \
+            $name $setup $hold]
+          incr sped
+          set progress 1
+          break
+        }
+        replace_cell $candidate $cell
+        puts [format "eco skew: %s kept as %s (setup %.1f ps, hold %.1f ps, earliest %.1f ps with %s)" $candidate_name \
+          $cell $setup $hold $now_earliest $faster]
+      }
+      set candidate [parent_buffer $candidate]
     }
-    puts [format "eco skew: %s %s to %s (setup %.1f ps, hold %.1f ps)" $name $cell $faster $setup $hold]
-    incr sped
-    set progress 1
   }
   if {!$progress} { break }
 }
 set all [register_arrivals]
-puts [format "eco skew: %d leaf drivers given a faster flavour; top registers from %.1f ps (%s) to %.1f ps (%s) at SS" \
+puts [format "eco skew: %d clock buffers given a faster flavour; top registers from %.1f ps (%s) to %.1f ps (%s) at SS" \
   $sped {*}[lindex $all 0] {*}[lindex $all end]]
 
 set swapped 0

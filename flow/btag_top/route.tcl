@@ -47,6 +47,7 @@ estimate_parasitics -global_routing
 global_connect
 puts "global route: [bus_guides] cluster-bus port nets given straight guides"
 puts "global route: [htree_guides] H-tree nets given straight guides"
+puts "global route: [upper_clock_guides] upper register-tree nets given guides on M6 and M7"
 
 # SLACK AT GLOBAL ROUTE
 set_case_analysis 0 [get_ports scan_en]

@@ -52,8 +52,14 @@ proc hold_bus_port_nets {} {
 # took clu_in_data[17] over M3 to M7 with 23 vias, 19.9 um for 12.4 um straight, among the 34
 # other nets that climb the same 2 um at the south-west corner; with M5 and M7 added over its run
 # (run r16, call 3) it ran 13.1 um with 9 vias. Each net that rises more than it runs gets them.
-# Returns the number of nets.
-proc bus_guides {} {
+#
+# Those bands were one or two gcells wide (0.57 um, nine M7 tracks each), at the die edge, where
+# the engine leaves M7 as the only vertical layer: in run r18 (call 2) 35 nets shared them at each
+# of the south corners, the router ran them off their guides in steps between M6 and M7, and five
+# came out over their detour limit (clu_out_data[17], 20.4 um for 12.4 um straight, with 29 vias).
+# The rising nets' bands are therefore RISE_SPREAD gcells wider on each side (clipped at the die
+# edge), 45 to 54 M7 tracks for those 35 nets. Returns the number of nets.
+proc bus_guides {{rise_spread 4}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set grid [$block getGCellGrid]
@@ -79,13 +85,17 @@ proc bus_guides {} {
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     set rows [lsort -integer [list $pin_row $cell_row]]
     set cols [lsort -integer [list $pin_col $cell_col]]
-    set run [gcell_box $xs $ys [lindex $cols 0] [lindex $rows 0] [lindex $cols 1] [lindex $rows 1]]
-    odb::dbGuide_create $net [$tech findLayer M6] [$tech findLayer M6] $run 0
     if {abs($pin_y - $cell_y) > abs($pin_x - $cell_x)} {
-      foreach layer {M5 M7} {
+      set col0 [expr {max(0, [lindex $cols 0] - $rise_spread)}]
+      set col1 [expr {min([llength $xs] - 1, [lindex $cols 1] + $rise_spread)}]
+      set run [gcell_box $xs $ys $col0 [lindex $rows 0] $col1 [lindex $rows 1]]
+      foreach layer {M5 M6 M7} {
         odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $run 0
       }
       incr rising
+    } else {
+      set run [gcell_box $xs $ys [lindex $cols 0] [lindex $rows 0] [lindex $cols 1] [lindex $rows 1]]
+      odb::dbGuide_create $net [$tech findLayer M6] [$tech findLayer M6] $run 0
     }
     set drop [gcell_box $xs $ys $cell_col $cell_row $cell_col $cell_row]
     foreach layer {M1 M2 M3 M4 M5 M7} {
