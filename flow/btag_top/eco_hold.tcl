@@ -251,6 +251,59 @@ set all [register_arrivals]
 puts [format "eco skew: %d clock buffers given a faster flavour; top registers from %.1f ps (%s) to %.1f ps (%s) at SS" \
   $sped {*}[lindex $all 0] {*}[lindex $all end]]
 
+# INPUT PORTS AGAINST FLAT TIMING
+# The input budgets of the clk ports count from the register nearest the mean clock arrival. The
+# top alone picks it among its own registers; flat timing picks it among the engines' too, which
+# arrive earlier. In the trial of run r19 on commit 842dfe7's top, seed_last into
+# u_seed_queue/in_last_q read +17.0 ps of hold at SS alone and -0.5 ps flat: its input launched
+# from 387.3 ps (early arrival of the reference register) alone and from 369.7 ps flat. The ECO's
+# repair gives the cluster-bus inputs 15 ps more for the same reason (eco.tcl), yet after the
+# routing of every net clu_in_data[374] into u_station0/out_data[374] read -0.4 ps flat at FF.
+# Here each hold path from a clk input port (scan left out) under TARGET + PORT_HOLD_EXTRA ps at
+# any corner is lifted by the same swaps as below, on its own cells only. A first trial that put the
+# margin on the registers' clock pins instead swapped 224 cells, most of them on scan hops into
+# those registers, which flat timing reads as the top does.
+set port_hold_extra 20.0
+set port_target [expr {$target + $port_hold_extra}]
+set port_paths {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max $port_target -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  set clock [get_property $path startpoint_clock]
+  if {![$start is_top_level_port] || $clock eq "" || [get_name $clock] ne "clk"} { continue }
+  if {[string match scan_* [get_full_name $start]]} { continue }
+  lappend port_paths [list [get_full_name $start] [get_full_name [get_property $path endpoint]]]
+}
+set port_swapped 0
+foreach entry $port_paths {
+  lassign $entry port endpoint
+  while {1} {
+    set path [lindex [find_timing_paths -from [get_ports $port] -to [get_pins $endpoint] -path_delay min \
+      -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path eq "" || [get_property $path slack] >= $port_target} { break }
+    set lifted 0
+    foreach name [path_cells $path] {
+      set inst [get_cells $name]
+      set cell [get_property $inst ref_name]
+      set slower [slower_cell $cell]
+      if {$slower eq "" || [setup_through $inst] < $setup_guard} { continue }
+      replace_cell $inst $slower
+      if {[setup_through $inst] < $setup_guard} {
+        replace_cell $inst $cell
+        continue
+      }
+      puts [format "eco hold: %s %s to %s for %s from %s" $name $cell $slower $endpoint $port]
+      incr port_swapped
+      set lifted 1
+      break
+    }
+    if {!$lifted} {
+      puts [format "eco hold: %s from %s stays at %.1f ps, under %.1f ps" $endpoint $port [get_property $path slack] $port_target]
+      break
+    }
+  }
+}
+puts "eco hold: [llength $port_paths] input port paths under $port_target ps, $port_swapped cells given a slower flavour"
+
 set swapped 0
 set stuck {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
