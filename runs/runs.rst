@@ -198,5 +198,15 @@ Hold is not judged before the clock tree.
      - 0 (sign-off's routing passed in both calls)
      - call 1: SIGNOFF PASS cone_engine (28), top failed ``clocks`` (68.1 ps at TT); call 2: SIGNOFF PASS cone_engine (28) and SIGNOFF PASS btag_top (29; setup +23.7 ps, hold +3.5 ps); flat skew 121.2 ps at SS (failed)
      - ``r18_signoff.rst``
+   * - r19
+     - both
+     - make signoff from a fresh clone with an empty build folder, one call at 842dfe7: SRAM clock buffer at the nearest keepout edge, guides on M6 and M7 for upper register-tree nets, wider guides for the corner bus nets, parent swaps for late leaves
+     - +1.9 (top, sign-off); flat +1.9
+     - 0
+     - +6.9 (top, sign-off); flat -0.5 (SS), -0.4 (FF)
+     - 0
+     - 0 (sign-off's routing and drc passed)
+     - SIGNOFF PASS cone_engine (28) and SIGNOFF PASS btag_top (29; 158.5 mW, cell area 5,099.5 um2); flat skew 93.6 ps at SS; flat hold failed on two input-port paths, fixed in 0d44bf0 and passed in a trial by hand
+     - ``r19_signoff.rst``
 
-Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r18, the same engine as in r15 to r17) and ``btag_top_routed.png`` (r18, call 2); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.
+Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r18, the same engine as in r15 to r17) and ``btag_top_routed.png`` (r19); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.

@@ -1,18 +1,18 @@
 name,figure,value
 btag_top,bench_event_cycles,257
-btag_top,cell_area_um2,5234.82
+btag_top,cell_area_um2,5099.53
 btag_top,core_area_um2,84509.8
 btag_top,die_area_um2,84657.9
 btag_top,excepted_endpoints,348
 btag_top,exceptions,14
-btag_top,hold_slack_ns,0.003489
+btag_top,hold_slack_ns,0.006857
 btag_top,max_delays_ns,1
 btag_top,period_ns,1
-btag_top,power_mw,158.794
-btag_top,setup_slack_ns,0.023686
+btag_top,power_mw,158.492
+btag_top,setup_slack_ns,0.001908
 btag_top,synth_cells,20901
 btag_top,timed_endpoints,33444
-btag_top,wire_length_um,508309
+btag_top,wire_length_um,500896
 cone_engine,bench_event_cycles,257
 cone_engine,cell_area_um2,5598.08
 cone_engine,core_area_um2,14866

@@ -7,8 +7,7 @@ The top `btag_top` holds the spine, the event store and the four stations of the
 
 ![btag_top routed](runs/btag_top_routed.png)
 
-**The design is not signed off.** The latest `make signoff` is run r18, in a fresh clone with an empty build folder (`runs/r18_signoff.rst`). Call 1 (commit 7855717) built both levels from nothing and gave **SIGNOFF PASS cone_engine** (28 checks); the top's sign-off passed `routing`, which had failed in r17, and failed `clocks` on five register clock pins of one leaf net (68.1 ps at TT against 60). Call 2 (commit 5467aa5) reran the top from its balance stage with that fix: **SIGNOFF PASS cone_engine** and **SIGNOFF PASS btag_top** (29 checks; setup +23.7 ps, hold +3.5 ps, 158.8 mW), and flat timing on its views, run by hand, fails `flat_skew`, 121.2 ps at SS and 100.3 ps at TT against 100, because the routing of one 80 um upper net of a gated tree came out longer and made one leaf 29 ps later than in call 1.
-Run r17 (commit 90ff0b3, call 3) had ended with SIGNOFF PASS cone_engine and SIGNOFF FAIL btag_top on one routing violation, with every project check passing.
+**The design is not signed off.** The latest `make signoff` is run r19: one call in a fresh clone with an empty build folder at commit 842dfe7 (`runs/r19_signoff.rst`). It gave **SIGNOFF PASS cone_engine** (28 checks) and **SIGNOFF PASS btag_top** (29 checks; setup +1.9 ps, hold +6.9 ps, 158.5 mW). Its project checks fixed r18's two misses: flat skew is 93.6 ps at SS against 100 (121.2 ps in r18 call 2), and all 1,026 cluster-bus port nets are within their detour limit. Flat timing failed `flat_hold` by 0.5 ps at SS and 0.4 ps at FF, on two input-port paths (`seed_last` and `clu_in_data[374]`). Flat timing picks the input budgets' reference register among the engines' registers, and those arrive earlier than the top's own. Commit 0d44bf0 lifts those paths in the ECO's hold step. On the same top, run by hand, flat timing then passed: hold +11.1 / +10.8 / +2.9 ps at SS / TT / FF. That fix has not yet been through `make signoff`.
 `signoff/pending` lists the engine views' difference from flat timing (`model_edges`); the open items below list the rest.
 
 **RTL freeze is declared at commit fc25c87.**
@@ -25,12 +24,13 @@ Run r14's sixth call built both levels at commit edc45e1 and signed off the engi
 Run r15 built and signed off both levels by `make signoff` at commit 1e25c89 (call 2).
 Run r16 went on in r15's clone: its call 6 at commit dd4ae8c rebuilt the engine's views and the whole top and signed off both levels.
 Run r17 is `make signoff` from a fresh clone with an empty build folder: call 1 at commit bd29d7c built everything, calls 2 and 3 reran the top's ECO and the stages after it, and every r17 figure below comes from call 3, at commit 90ff0b3. The commits after it change the ECO's router check (2d2cbc4), the engine views' input checks (b18427e, measured on r17's layout with flat timing, not run in `make signoff`) and documents.
-Run r18 is `make signoff` from another fresh clone: call 1 at commit 7855717 built everything, call 2 at commit 5467aa5 reran the top from its balance stage. The table holds r17's figures, with r18's beside them where they are worse.
+Run r18 is `make signoff` from another fresh clone: call 1 at commit 7855717 built everything, call 2 at commit 5467aa5 reran the top from its balance stage.
+Run r19 is one `make signoff` call from a fresh clone at commit 842dfe7; the commit after it, 0d44bf0, changes the ECO's hold step (tried by hand on r19's top, not run in `make signoff`), and the rest change documents. The table holds r19's figures where r19 measured them.
 Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | engine setup +9.1 ps (signed off), top +20.1 ps (top not signed off: routing); flat +9.1 ps | r17 |
+| clock | 1.0 GHz at SS | engine setup +9.1 ps, top +1.9 ps (both signed off); flat +1.9 ps | r19 |
 | throughput | one 256-track, 16-jet event per 300 cycles | 257 cycles (bench `workload`) | r04, r13 |
 | read to engine port | at most 4 cycles, equal | 4, equal (RTL assertion) | bench |
 | last match to score | at most 16 cycles without conflicts | 12 by the stage count, at most 16 asserted in the RTL | bench |
@@ -40,12 +40,12 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
 | plain channels between engines | at most 12 um | 10.8 um | r13 |
 | scan chains | at most 300 flops | engine 230, spine 266 | r02, r03 |
 | coverage | 90% of lines and branches | engine 98.5% and 98.6%, top 99.2% and 99.3% | r13 |
-| insertion delay | at most 595 ps | 489.4 ps at SS (flat, with 5% derate) | r17 |
-| skew across the hierarchy | at most 100 ps | 93.4 ps at SS, 66.0 ps at FF (flat; the SRAMs' clock pins included); **121.2 ps at SS, 100.3 ps at TT, 91.6 ps at FF in r18 call 2, over the limit** | r17, r18 |
-| spread of the four engine taps | within 20 ps | 5.3 ps at SS, 6.4 ps at FF (flat) | r17 |
-| hold buffers | under 10% of cell area | 7.21% of the flat standard-cell area (27,233 buffers, Liberty areas) | r17 |
+| insertion delay | at most 595 ps | 486.4 ps at SS (flat, with 5% derate) | r19 |
+| skew across the hierarchy | at most 100 ps | 93.6 ps at SS, 67.3 ps at TT, 64.0 ps at FF (flat; the SRAMs' clock pins included) | r19 |
+| spread of the four engine taps | within 20 ps | 6.9 ps at SS, 5.7 ps at FF (flat) | r19 |
+| hold buffers | under 10% of cell area | 7.12% of the flat standard-cell area (26,845 buffers, Liberty areas) | r19 |
 | static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.47% (r15); top 1.39% VDD, 1.50% VSS | r17 |
-| flat timing with parasitics | met | setup +9.1 ps at SS, hold +4.6 ps at SS and +5.4 ps at FF; no pin over its slew or capacitance limit, the engines' cells included | r17 |
+| flat timing with parasitics | met | setup +1.9 ps at SS; **hold -0.5 ps at SS and -0.4 ps at FF, missed** (+11.1 / +2.9 ps with commit 0d44bf0, by hand); no pin over its slew or capacitance limit, the engines' cells included | r19 |
 
 ## What is closed and what is open
 
@@ -53,16 +53,16 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - the specification, the interface note and the design review table
   - the RTL of both levels, frozen at commit fc25c87, the reference model and the testbench
   - mutants and coverage of both levels, in CI
-  - the engine to GDS from the frozen RTL inside the locked outline, passed by the sign-off command in `make signoff` from a fresh clone (run r17, call 3): SIGNOFF PASS cone_engine (28 checks)
-  - flat timing across both levels in `make signoff` (run r17, and r18's views by hand): setup, hold at every corner, insertion, tap spread, hold buffers, and no pin over its slew or capacitance limit; skew passed in r17 and fails in r18 call 2 (open, below)
-  - the top's electrical check (worst slew 291.3 ps against 320) and its timing in sign-off (setup +20.1 ps, hold +11.5 ps), IR drop, LVS, DRC, gate-level simulation and mutants (r17, call 3)
-  - the cluster-bus port nets, all 1,026 within their detour limit in r17 (`make bus-routes`; five over it in r18, open below)
-  - the layout targets, the scan shift of every chain, the four-state reset run, the H-tree and upper clock nets on M6 and M7 (96.9% and 91.0%), and the LEF checks of the engine and of the routed top (`make check-abstract`, `make check-abstract-top`, the latter on r15's top)
+  - both levels to GDS from the frozen RTL inside the locked outline, passed by the sign-off command in one `make signoff` call from a fresh clone (run r19): SIGNOFF PASS cone_engine (28 checks) and SIGNOFF PASS btag_top (29 checks, drc, LVS, IR drop, gate-level simulation and mutants included)
+  - flat skew across the hierarchy: 93.6 ps at SS in r19 (121.2 ps in r18 call 2). The SRAM clock buffer of `u_event_store/g_buffer[1]` now stands at its pin, and the upper register-tree nets have guides on M6 and M7. The ECO's skew step now goes on to parent buffers
+  - the cluster-bus port nets, all 1,026 within their detour limit in r19 (`make bus-routes`; five were over it in r18)
+  - the layout targets, the scan shift of every chain, the four-state reset run, the H-tree and upper clock nets on M6 and M7, and the LEF checks of the engine and of the routed top (`make check-abstract`, `make check-abstract-top`, the latter on r15's top); r19's figures are in its record
   - hand-off views of both levels (`make handoff`) and release 1.0 (below)
 - Open:
-  - flat skew across the hierarchy: 121.2 ps at SS and 100.3 ps at TT in r18 call 2, against 100 (93.4 ps in r17, 95.7 ps in r18 call 1). The latest leaf, `clknet_4_11__leaf_u_bcast_pipe/seed_centre_clk`, hangs on an 80 um upper net of the gated tree (`clkbuf_3_5_0` to the moved leaf driver), which loaded 26.3 fF in call 2 against 17.5 fF in call 1 with the same placement; those upper nets need straight guides, as the H-tree has, or timing on routed wires in the balance stage. Not yet fixed
-  - `make bus-routes` fails in r18 call 2: five low-bit cluster-bus port nets (clu_in_data[18], clu_out_data[6], [17], [18], [32]) are over their detour limit, most likely from the routing round the engine edge blockages; not yet traced
-  - the flow's own timing with `scan_en` free reads scan-enable pins short of setup at SS against the 1 ns clock (57.1 ps in r17, 12.2 ps in r18 call 2); neither sign-off mode has such a path (`scan_en` is held in both, and shift runs at 10 ns), so only an at-speed use of scan enable, which the specification does not ask for, would need it
+  - flat hold in r19's `make signoff`: -0.5 ps at SS (`seed_last` into `u_seed_queue/in_last_q`) and -0.4 ps at FF (`clu_in_data[374]` into `u_station0/out_data[374]`). Commit 0d44bf0 lifts the hold paths from the clk input ports to 23 ps in the ECO's hold step. A trial by hand on r19's top then passed flat timing: 114 passed, 6 open, 0 failed. A fresh `make signoff` at that commit has not been run, so the issue's single clean call is not yet met
+  - the top's setup in sign-off is +1.9 ps at SS (+23.7 ps in r18 call 2). It passes with little margin; the worst path in flat timing is `u_dispatch/head` into `u_score_collect/slot_q[410]`
+  - the ECO's hold repair reached its buffer limit of 15% in r19 (RSZ-0060); it kept its buffers and the stage's checks passed
+  - the flow's own timing with `scan_en` free: +1.9 ps at SS in r19 (-12.2 ps in r18 call 2); neither sign-off mode has such a path (`scan_en` is held in both, and shift runs at 10 ns)
   - the engine's Liberty views against flat timing (`model_edges`, in `signoff/pending`): up to 52.4 ps of setup better than flat at SS in r17. The view writer now gives each input's setup and hold a table over its slew with the SDC's derates (commit b18427e), and on r17's layout the largest difference fell to 20.9 ps at SS, 14.9 at TT and 11.0 at FF, all on the engine outputs, whose clock-to-output arcs `write_timing_model` takes from the late path alone; sign-off reads one view a corner, so flat timing is the reference at the engine edges (`doc/integration.rst`). Run r18 is the first `make signoff` with the tabled views; flat timing on the views of both its calls read 20.9, 15.0 and 11.1 ps at SS, TT and FF
 
 ## Release 1.0
