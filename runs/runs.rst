@@ -208,5 +208,15 @@ Hold is not judged before the clock tree.
      - 0 (sign-off's routing and drc passed)
      - SIGNOFF PASS cone_engine (28) and SIGNOFF PASS btag_top (29; 158.5 mW, cell area 5,099.5 um2); flat skew 93.6 ps at SS; flat hold failed on two input-port paths, fixed in 0d44bf0 and passed in a trial by hand
      - ``r19_signoff.rst``
+   * - r20
+     - both
+     - make signoff from a fresh clone with an empty build folder, one call at dc1f9f4 (flow of 0d44bf0): the ECO hold step lifts the hold paths from the clk input ports to 23 ps
+     - +1.9 (top, sign-off); flat +1.9
+     - 0
+     - +8.4 (top, sign-off); flat +11.1 (SS), +2.9 (FF)
+     - 0
+     - 0 (sign-off's routing and drc passed)
+     - SIGNOFF PASS cone_engine (28) and SIGNOFF PASS btag_top (29; 158.5 mW, cell area 5,099.5 um2); flat timing 114 passed, 6 open (``model_edges``), 0 failed; every project check passed
+     - ``r20_signoff.rst``
 
-Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r18, the same engine as in r15 to r17) and ``btag_top_routed.png`` (r19); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.
+Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r18, the same engine as in r15 to r17) and ``btag_top_routed.png`` (r19 and r20, which look the same); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.

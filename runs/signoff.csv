@@ -5,10 +5,10 @@ btag_top,core_area_um2,84509.8
 btag_top,die_area_um2,84657.9
 btag_top,excepted_endpoints,348
 btag_top,exceptions,14
-btag_top,hold_slack_ns,0.006857
+btag_top,hold_slack_ns,0.008393
 btag_top,max_delays_ns,1
 btag_top,period_ns,1
-btag_top,power_mw,158.492
+btag_top,power_mw,158.491
 btag_top,setup_slack_ns,0.001908
 btag_top,synth_cells,20901
 btag_top,timed_endpoints,33444
