@@ -90,12 +90,12 @@ None of them is kept in the repository, so every file below is rebuilt from the 
      - top
      -
      - ``make top-final`` (``views.tcl``)
-     - not checked on its own
+     - ``make check-abstract-top`` against the top's GDS and final database, on the routed top of run r15 (call 2): passed (below)
    * - ``btag_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - top, with the engine views inside
      - SS, TT, FF, one OpenROAD session each
      - ``make top-final`` (``views.tcl``)
-     - not checked on their own
+     - not yet set against flat timing
    * - ``btag_top.v``
      - top
      -

@@ -1,7 +1,20 @@
 Runs
 ====
 
-Every run below was made from the commit named in the README at the time it landed.
+Every run below was made from the commit named in the README at the time it landed:
+
+- Runs r01 to r06 were made on the RTL and scripts of commit de582bb, r07 on commit 39ad59d, and r08 to r10 on the RTL of commit 4811595 with the scripts of commit 78cd8d5 and the one-off database edits that run r09 describes.
+- Run r11 is an estimate on the placed top of r09 with the grid of commit 37d5c6d, and run r12 built the layouts of the RTL before the freeze.
+- Run r13 built both levels from the frozen RTL (commit fc25c87): the engine from commit 644ea31, the top from commit 638a6db; the top's sign-off ran at commit 205437b.
+- Run r14's sixth call built both levels at commit edc45e1 and signed off the engine.
+- Run r15 built and signed off both levels by ``make signoff`` at commit 1e25c89 (call 2).
+- Run r16 went on in r15's clone: its call 6 at commit dd4ae8c rebuilt the engine's views and the whole top and signed off both levels.
+- Run r17 is ``make signoff`` from a fresh clone with an empty build folder: call 1 at commit bd29d7c built everything, calls 2 and 3 reran the top's ECO and the stages after it, and its figures come from call 3, at commit 90ff0b3. The commits after it change the ECO's router check (2d2cbc4), the engine views' input checks (b18427e, measured on r17's layout with flat timing, not run in ``make signoff``) and documents.
+- Run r18 is ``make signoff`` from another fresh clone: call 1 at commit 7855717 built everything, call 2 at commit 5467aa5 reran the top from its balance stage.
+- Run r19 is one ``make signoff`` call from a fresh clone at commit 842dfe7.
+- Run r20 is one ``make signoff`` call from a fresh clone at commit dc1f9f4, whose flow is that of commit 0d44bf0.
+- Run r21 is release 1.0's build: one ``make signoff`` call from a fresh clone at commit bc11aaf (tag ``v1.0``), whose flow is that of commit 0d44bf0, and ``signoff run --release`` at both levels on it.
+
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAM views and 30 ps setup uncertainty, with ideal clocks up to placement, so every figure that rests on the typical-only SRAM view or on the engine abstract is an estimate.
 Hold is not judged before the clock tree.
 

@@ -8,8 +8,14 @@ import klayout.lay as lay
 # the unit "macro".
 boxes_file, image_file, width_px = sys.argv[1], sys.argv[2], int(sys.argv[3])
 
-colours = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf,
-           0xbcbd22, 0x7f7f7f, 0xaec7e8, 0xffbb78, 0x98df8a, 0xff9896]
+# Twenty distinct fill colours (the "tab20" palette with its grey swapped for a brown); macros
+# are dark grey.
+colours = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0xbcbd22,
+           0x17becf, 0x843c39, 0xaec7e8, 0xffbb78, 0x98df8a, 0xff9896, 0xc5b0d5, 0xc49c94,
+           0xf7b6d2, 0xdbdb8d, 0x9edae5, 0x393b79]
+
+# Legend names: a unit is named by its instance, the rest by what they are.
+names = {"macro": "hard macros", "glue": "top-level cells"}
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -27,27 +33,34 @@ with open(boxes_file) as lines:
 outline = layout.layer(100, 0)
 top.shapes(outline).insert(db.DBox(*die))
 
-# legend to the right of the block, one swatch and name per unit
+# Legend to the right of the block, one swatch and whole name per unit: macros first, then the
+# cells outside any unit, then the units in name order. The rows share the die's height (at least
+# 16 rows), and the legend is as wide as its longest name in the plain sans-serif face (text
+# font 2, whose letters are about 0.9 of the text size wide).
+order = sorted(units, key=lambda unit: (unit != "macro", unit != "glue", unit))
 labels = layout.layer(101, 0)
-row = (die[3] - die[1]) / 28
-for index, unit in enumerate(units):
+row = (die[3] - die[1]) / (1.5 * max(len(order), 16) + 1)
+text_size = 0.7 * row
+for index, unit in enumerate(order):
     x = die[2] + row
     y = die[3] - (index + 1) * row * 1.5
     top.shapes(units[unit]["layer"]).insert(db.DBox(x, y, x + row, y + row))
-    top.shapes(labels).insert(db.DText(unit, db.DTrans(db.DPoint(x + 1.5 * row, y + row / 2))))
-legend_width = 9 * row
+    label = db.DText(names.get(unit, unit), db.DTrans(db.DPoint(x + 1.5 * row, y + row / 2)))
+    label.valign = db.VAlign.VAlignCenter
+    top.shapes(labels).insert(label)
+legend_width = 3 * row + 0.9 * text_size * max(len(names.get(unit, unit)) for unit in order)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
-view.set_config("default-text-size", "%.1f" % (0.7 * (die[3] - die[1]) / 28))
-view.set_config("text-font", "1")
+view.set_config("default-text-size", "%.2f" % text_size)
+view.set_config("text-font", "2")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 view.clear_layers()
-for index, (unit, entry) in enumerate(units.items()):
+for index, unit in enumerate(order):
     props = lay.LayerProperties()
-    props.source = f"{index + 1}/0"
-    colour = 0x404040 if unit == "macro" else colours[index % len(colours)]
+    props.source = "%d/0" % (layout.get_info(units[unit]["layer"]).layer)
+    colour = 0x404040 if unit == "macro" else colours[(index - ("macro" in units)) % len(colours)]
     props.fill_color = colour
     props.frame_color = colour
     props.dither_pattern = 0
