@@ -167,7 +167,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-cone_engine handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-btag_top || status=1; \
-	$(MAKE) --no-print-directory -k flat-timing targets scan-shift four-state bus-routes clock-layers check-abstract || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing targets scan-shift four-state bus-routes clock-layers check-abstract check-views || status=1; \
 	exit $$status
 
 # ROUTES OF THE ROUTED TOP

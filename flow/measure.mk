@@ -102,3 +102,59 @@ targets-fault: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/floorplan.odb $(TOP_BUI
 	  echo "the target check ran without the engine floorplan"; exit 1; fi
 	grep -q "^FAIL inputs: $(MEASURE_FAULT)/absent.odb is missing or empty$$" $(MEASURE_FAULT)/targets_absent.log
 	echo "the target check rejects every bad input"
+
+# VIEWS AGAINST FLAT TIMING
+# Setup and hold at every engine pin of the four copies (model_edges) and at every top port
+# (top_views), each level timed by its Liberty views and again flat from both netlists and SPEFs,
+# at SS, TT and FF in both modes. TOP_VIEWS, ENGINE_VIEWS, TOP_NETLIST and ENGINE_NETLIST replace
+# the built views.
+VIEWS_CHECK := build/checks/views
+VIEWS_FAULT := $(VIEWS_CHECK)_fault
+.PHONY: check-views check-views-fault
+
+check-views: $(ENGINE_BUILD)/views/cone_engine.lef $(TOP_BUILD)/views/btag_top.lef
+	WORK=$(VIEWS_CHECK) python3 scripts/view_check.py
+
+# The check must reject an engine view with one clock-to-output arc 60 ps faster, at a pin that
+# is not the worst of its group: score_data[7], whose setup at SS in func mode the clean run reads
+# within the bound and less optimistic than another score_* pin of the same copy. The fault reuses
+# the clean run's flat and top-view sessions and times the engines again by the faulty view.
+VIEWS_FAULT_PIN := score_data[7]
+check-views-fault: $(ENGINE_BUILD)/views/cone_engine.lef $(TOP_BUILD)/views/btag_top.lef
+	test -s $(VIEWS_CHECK)/compare_engine_func_SS.txt || { echo "run make check-views first"; exit 1; }
+	awk -v pin='$(VIEWS_FAULT_PIN)' '$$3 == pin && $$4 == "setup" { seen++; if ($$7 != "within") bad++ } \
+	  END { if (!seen || bad) { print "the clean run does not read " pin " within the bound"; exit 1 } }' \
+	  $(VIEWS_CHECK)/compare_engine_func_SS.txt
+	awk -v pin='$(VIEWS_FAULT_PIN)' '$$4 == "setup" && $$3 ~ /^score_/ { if (!(($$2) in worst) || $$1 > worst[$$2]) worst[$$2] = $$1; \
+	  if ($$3 == pin) own[$$2] = $$1 } END { for (copy in own) if (own[copy] >= worst[copy]) { \
+	  print pin " is the worst score_* setup pin of " copy; exit 1 } }' $(VIEWS_CHECK)/compare_engine_func_SS.txt
+	rm -rf $(VIEWS_FAULT)
+	mkdir -p $(VIEWS_FAULT)/views
+	cp $(VIEWS_CHECK)/flat_func_SS.txt $(VIEWS_CHECK)/top_view_func_SS.txt $(VIEWS_CHECK)/reference_func_SS.txt $(VIEWS_FAULT)/
+	python3 tests/cases/fast_arc.py $${ENGINE_VIEWS:-$(ENGINE_BUILD)/views}/cone_engine_ss.lib \
+	  $(VIEWS_FAULT)/views/cone_engine_ss.lib '$(VIEWS_FAULT_PIN)' 60
+	if RUN=engine_view MODES=func CORNERS=SS PENDING=/dev/null ENGINE_VIEWS=$(VIEWS_FAULT)/views WORK=$(VIEWS_FAULT) \
+	  python3 scripts/view_check.py > $(VIEWS_FAULT)/check.log; then \
+	  echo "the views check passed an engine view with a fast arc at $(VIEWS_FAULT_PIN)"; exit 1; fi
+	grep -q "^FAIL func SS model_edges: .* over 5 ps" $(VIEWS_FAULT)/check.log
+	awk -v pin='$(VIEWS_FAULT_PIN)' '$$3 == pin && $$4 == "setup" { seen++; if ($$7 != "optimistic") bad++ } \
+	  END { exit !(seen == 4 && !bad) }' $(VIEWS_FAULT)/compare_engine_func_SS.txt
+	echo "the views check rejects the fast arc at $(VIEWS_FAULT_PIN) in all four copies"
+
+# EARLY AGAINST LATE PATHS THROUGH THE ENGINE
+# The ratio of the engine's early arrival at each output to its view's clock-to-output arc, at
+# each corner (scripts/view_ratio.tcl), from which the top's SDC takes the engine view's early
+# derate.
+.PHONY: view-ratio
+view-ratio: $(ENGINE_BUILD)/views/cone_engine.lef
+	mkdir -p $(MEASURE)/view_ratio
+	for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  CORNER=$$corner REPORT=$(MEASURE)/view_ratio/ratio_$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    ENGINE_NETLIST=$(ENGINE_BUILD)/views/cone_engine.v ENGINE_SPEF=$(ENGINE_BUILD)/views/cone_engine_$$lower.spef \
+	    sta -no_init -no_splash -threads 1 -exit scripts/view_ratio.tcl > $(MEASURE)/view_ratio/ratio_$$corner.log 2>&1 \
+	    || { echo "view_ratio failed at $$corner, see $(MEASURE)/view_ratio/ratio_$$corner.log"; exit 1; }; \
+	  awk -v corner=$$corner '$$1 == "ratio" && $$4 != "none" { r = $$5 / $$4; if (!n++ || r < low) low = r; if (r > high) high = r } \
+	    END { if (!n) exit 1; printf "%s: early over the view arc %.3f to %.3f at %d output edges\n", corner, low, high, n }' \
+	    $(MEASURE)/view_ratio/ratio_$$corner.txt; \
+	done
