@@ -12,6 +12,32 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
 
+# The engine's Liberty view holds each clock-to-output arc from the engine's late path with the
+# derates set aside (write_timing_model), and the early path inside the engine is faster than
+# that arc by more than the 5% above: its early arrival at an output over the view's arc of the
+# same edge is 0.882 to 0.916 at SS, 0.887 to 0.918 at TT and 0.888 to 0.921 at FF (run r21's
+# engine, scripts/view_ratio.tcl). With 0.95, hold through an engine output read up to 20.9 ps
+# better than flat timing (model_edges). The view's cells take the smallest ratio of their corner,
+# rounded down, as their early cell-delay derate; every engine port is registered, so only the
+# clock-to-output arcs carry it. The corner is that of the engine view's library, and a session
+# with several corners loaded takes the smallest of their figures. A session that reads the engine
+# from its netlist (flat timing) has no such cell and keeps the 5% above.
+set engine_early {ss 0.875 tt 0.882 ff 0.885}
+set engine_cells [get_lib_cells -quiet */cone_engine]
+if {[llength $engine_cells]} {
+  set engine_derate ""
+  foreach engine_cell $engine_cells {
+    if {![regexp {^cone_engine_(ss|tt|ff)/} [get_full_name $engine_cell] -> engine_corner]} {
+      error "no corner in the engine view's library name [get_full_name $engine_cell]"
+    }
+    set figure [dict get $engine_early $engine_corner]
+    if {$engine_derate eq "" || $figure < $engine_derate} {
+      set engine_derate $figure
+    }
+  }
+  set_timing_derate -cell_delay -early $engine_derate $engine_cells
+}
+
 # TEST CONTROL
 # Scan enable is held high so that every chain shifts.
 set_case_analysis 1 [get_ports scan_en]

@@ -112,3 +112,43 @@ Second review
      - medium
      - The station valid flops have no reset. With ``clk`` running and a known input valid they are known after four cycles, which the 16-cycle minimum core reset covers.
      - run ``cluster`` (words keep passing through a core reset), and the four-state simulation
+
+Views review
+------------
+
+A review of the job that makes both levels' timing views safe to integrate (release 1.1) found these faults in its plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A session that holds a level as its Liberty cell has no register for ``at_mean_arrival`` to pick, so its budgets count from the clock edge, while flat timing counts from a register near 370 ps, which may be an engine's (387.3 against 369.7 ps in run r19).
+     - high
+     - Every session of ``make check-views`` takes the budgets from the same absolute early and late arrival of the flat reference register, per corner and mode; the arrivals are written in ``doc/integration.rst``.
+     - ``make check-views``, whose flat session writes the reference arrivals (``reference_MODE_CORNER.txt``); on the trial of run r21 the reference of ``clk`` is an engine register at every corner, and a flat session with the SDC's own reference pins gave the same slack at every pin
+   * - V2
+     - ``min_clock_tree_path`` and ``max_clock_tree_path``, which the views already carry, change no propagated slack; OpenSTA uses them for latency reports and ideal clocks.
+     - medium
+     - Idea dropped.
+     - none needed
+   * - V3
+     - One worst slack per port group hides an optimistic arc on another pin of the group (``bc_ready``, ``trk_ready``, ``score_valid``).
+     - high
+     - ``make check-views`` compares per pin, direction and check.
+     - ``make check-views-fault``: the SS view's arc at ``score_data[7]``, not the worst of ``score_*``, 60 ps faster; the check failed with that pin over the bound in all four copies (run by hand on the trial of run r21)
+   * - V4
+     - No single Liberty file a corner is safe for hold and setup together.
+     - high
+     - The late arcs stay; the top's SDC gives the engine view's cells an early cell-delay derate from the measured ratio of the early path to the view's arc (0.875, 0.882 and 0.885 at SS, TT and FF). The top's own views and the chip team's derate or early views are still open (``top_views`` in ``signoff/pending``).
+     - ``make check-views`` on the trial of run r21: every engine pin within 4.8 ps at SS, 3.9 ps at TT and 3.7 ps at FF in both modes. Not yet run: a ``make signoff`` build with the new SDC, and the sign-off runs on it
+   * - V5
+     - Every change to the view writer rebuilds the top through make (about 1.8 h from its tree to the ECO, and twice that on a slow machine), and a full call with drc and mutants takes 4.4 h or more.
+     - medium
+     - Trials by hand on one fixed database; one ``make signoff`` call at the end, with ``make check-views`` among its project checks (now in ``make signoff``).
+     - The trial of run r21 (``runs/r21_release.rst``). Not yet run: the release 1.1 call

@@ -190,3 +190,75 @@ With the top's layout of r16 timed by the tabled views, the top's sign-off timin
 
 The slew limits on the view's inputs make the top buffer nets that bring a slower slew than the tables reach.
 The output arcs need early and late views (one Liberty file each), which the top's sign-off cannot take, since it reads one view of the engine a corner; ``model_edges`` stays listed as open, and flat timing is the reference at the engine edges.
+
+Views against flat timing, pin by pin
+-------------------------------------
+
+``make check-views`` (``scripts/view_check.py``, sessions in ``scripts/view_timing.tcl``) times setup and hold at every pin of both levels' views, at SS, TT and FF in func and shift mode, in three ``sta`` sessions a mode and corner: flat (both levels from their netlists and SPEFs, each engine copy read with ``-path``), the top with its engine copies by their Liberty view, and a wrapper that holds ``btag_top`` by its Liberty view alone.
+Each reads the top's SDC of the mode, with the same clocks, uncertainty and derates.
+A view may read a pin at most 5 ps better than flat timing; in func mode a functional pin (``bc_*``, ``seed_*``, ``score_*``, ``cfg_*`` at the engine; ``trk_*``, ``seed_*``, ``score_*``, ``clu_*`` and the control port at the top) may read at most 30 ps worse, and the pessimism of the other pins is reported.
+Its targets are ``model_edges`` for the engine's pins and ``top_views`` for the top's ports, with ``_pessimism`` for the second bound.
+The per-pin tables are ``build/checks/views/compare_LEVEL_MODE_CORNER.txt``.
+Its fault case (``make check-views-fault``) makes the SS view's clock-to-output arc of ``score_data[7]``, which is not the worst pin of ``score_*``, 60 ps faster; the check then fails with that pin over the bound in all four copies (run by hand on the trial below: 55.3 to 56.2 ps better than flat).
+
+Port budgets count from the clock arrival at a reference register (``at_mean_arrival`` in the SDC), which flat timing picks among all registers, the engines' included, and a session that holds a level by its view cannot pick.
+Every session of the check therefore sets each budget from the same absolute figures: the flat reference register's late clock arrival for ``-max`` and its early arrival for ``-min``, added to an input's budget and taken from an output's, as OpenSTA does with ``-reference_pin`` (a flat session with the SDC's own reference pins gave the same slack at all 3,366 pins, func at SS).
+On the trial database below, the reference register of ``clk`` is an engine register at every corner:
+
+.. list-table:: reference arrivals (func and shift), trial on run r21's top before its ECO
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, early / late
+     - ``ctl_clk``, early / late
+   * - SS
+     - 369.4 / 429.1 ps (``u_engine_sw/g_lane[3].u_lane/accumulator[37]``)
+     - 56.9 / 69.1 ps (``u_ctl_port/ctl_rdata[31]``)
+   * - TT
+     - 278.6 / 320.7 ps (``u_engine_se/g_lane[0].u_lane/z0_product_q[2]``)
+     - 41.8 / 50.1 ps (``u_ctl_port/ctl_rdata[11]``)
+   * - FF
+     - 225.9 / 261.6 ps (``u_engine_se/u_dispatch/g_queue[2].u_queue/g_entry[0].entry_q[19]``)
+     - 33.5 / 39.9 ps (``u_ctl_port/ctl_rdata[11]``)
+
+Trial by hand: run r21's engine (the engine of release 1.0) and r21's top after detailed routing, before its ECO, with the top's views written from that database by ``flow/btag_top/views.tcl``; the check ran with release 1.0's SDC, then with the engine derate below.
+The figures are of that database, not of a signed-off build.
+
+.. list-table:: largest difference by which a view reads a pin better than flat timing (func; shift gives the same)
+   :header-rows: 1
+
+   * - views
+     - SS
+     - TT
+     - FF
+   * - engine, release 1.0's SDC
+     - 32.4 ps, hold at ``scan_out[18]`` of ``u_engine_ne``; 232 checks over 5 ps (``scan_out``, ``score_*``, ``bc_ready`` hold)
+     - 22.6 ps, 232 over 5 ps
+     - 16.8 ps, 232 over 5 ps
+   * - engine, with the early derate
+     - 4.8 ps (``scan_out[7]`` hold); none over 5 ps
+     - 3.9 ps; none over
+     - 3.7 ps (``scan_out[18]`` setup); none over
+   * - top
+     - 386.9 ps, setup at ``rst_n``; 756 checks over 5 ps
+     - 288.5 ps, 706 over 5 ps
+     - 231.4 ps, 706 over 5 ps
+
+With the derate, no functional engine pin reads more than 15.4 ps worse than flat timing (setup at ``seed_valid`` of ``u_engine_sw`` at FF), and the other engine pins at most 14.2 ps (hold at ``scan_out[14]`` of ``u_engine_se`` at SS).
+
+Why the engine views read hold better: ``write_timing_model`` writes each output's clock-to-output arc, for each output edge, from the latest arrival at the output with the SDC's derates set aside, and the level above scales it by its early derate of 0.95.
+The engine's early path to an output is 8 to 12% faster than that arc, not 5%: ``scripts/view_ratio.tcl`` reads the engine alone from its netlist and SPEF, and its early arrival over the view's arc of the same edge is 0.882 to 0.916 at SS, 0.887 to 0.918 at TT and 0.888 to 0.921 at FF.
+In the engine's own timing of ``score_data[2]`` at SS, for one, the early path reaches the output at 371.9 ps and the late path at 445.4 ps: the clock buffers differ by more than the derates (the leaf buffer 29.9 ps early and 35.2 ps late, 31.5 and 33.5 ps without the derates, at 5.3 and 6.6 fF of load) and the output inverter ``u_sum/_2031_`` switches the fast way on the early path (falling, 58.3 ps) and the slow way on the late one (rising, 87.0 ps).
+One Liberty arc cannot hold both, so the late arcs stay, and the top's SDC gives the engine view's cells an early cell-delay derate of 0.875 at SS, 0.882 at TT and 0.885 at FF, the smallest ratio of the corner less a margin found on the trial, in place of 0.95.
+Every engine port is registered, so only the clock-to-output arcs carry it.
+The SDC takes the corner from the name of the loaded engine library (``cone_engine_ss`` and so on); the top's flow, which loads SS and FF in one session, takes the smaller figure; a session that reads the engine from its netlist (flat timing) has no such cell and keeps 0.95.
+Sign-off, the top's flow, the check's engine-view session and flat timing's model session all read the derate from the SDC.
+
+The top's views are not yet fixed. On the trial they read:
+
+- setup at ``rst_n`` 231 to 387 ps better and at ``ctl_rst_n`` up to 43.9 ps better, since the SDC bounds both resets by ``set_max_delay -ignore_clock_latency``, while the view's setup check against ``clk`` carries the clock's latency;
+- hold at ``trk_ready`` and ``seed_ready`` up to 89.3 ps better;
+- hold at ``scan_out``, ``clu_out_*``, ``score_*`` and the control port's outputs up to 48.9 ps better: the late-path clock-to-output arcs over the top's own insertion delay of about 490 ps, as at the engine;
+- setup at six ``clu_in_data`` inputs up to 33.6 ps worse at SS (``top_views_pessimism``).
+
+``top_views`` and ``top_views_pessimism`` are listed in ``signoff/pending`` with these figures.

@@ -13,7 +13,7 @@ Every run below was made from the commit named in the README at the time it land
 - Run r18 is ``make signoff`` from another fresh clone: call 1 at commit 7855717 built everything, call 2 at commit 5467aa5 reran the top from its balance stage.
 - Run r19 is one ``make signoff`` call from a fresh clone at commit 842dfe7.
 - Run r20 is one ``make signoff`` call from a fresh clone at commit dc1f9f4, whose flow is that of commit 0d44bf0.
-- Run r21 is release 1.0's build: one ``make signoff`` call from a fresh clone at commit bc11aaf (tag ``v1.0``), whose flow is that of commit 0d44bf0, and ``signoff run --release`` at both levels on it.
+- Run r21 is release 1.0's build: one ``make signoff`` call from a fresh clone at commit bc11aaf (tag ``v1.0``), whose flow is that of commit 0d44bf0, which reached the top's ECO within its session, ``signoff run --release`` on its engine, and the views check by hand on its top before the ECO.
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAM views and 30 ps setup uncertainty, with ideal clocks up to placement, so every figure that rests on the typical-only SRAM view or on the engine abstract is an estimate.
 Hold is not judged before the clock tree.
@@ -231,5 +231,15 @@ Hold is not judged before the clock tree.
      - 0 (sign-off's routing and drc passed)
      - SIGNOFF PASS cone_engine (28) and SIGNOFF PASS btag_top (29; 158.5 mW, cell area 5,099.5 um2); flat timing 114 passed, 6 open (``model_edges``), 0 failed; every project check passed
      - ``r20_signoff.rst``
+   * - r21
+     - both
+     - release 1.0's build: make signoff from a fresh clone with an empty build folder, one call at bc11aaf, on a machine about twice as slow; it reached the top's ECO within its session. Views check by hand on its top after detailed routing
+     - +9.1 (engine, sign-off)
+     - 0
+     - +5.4 (engine, sign-off)
+     -
+     - 0 (engine)
+     - SIGNOFF PASS cone_engine (28) and, with ``--release``, 29; the top's sign-off and release bars not run; views check: engine pins up to 32.4 ps better than flat at SS, within 4.8 ps with the new engine derate; top ports up to 386.9 ps better
+     - ``r21_release.rst``
 
-Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r18, the same engine as in r15 to r17) and ``btag_top_routed.png`` (r19 and r20, which look the same); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.
+Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r21, the engine of r19 and r20 built again, drawn with the plain legend) and ``btag_top_routed.png`` (r19 and r20, which look the same); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.
