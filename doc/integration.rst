@@ -65,7 +65,7 @@ None of them is kept in the repository, so every file below is rebuilt from the 
      - engine
      - SS, TT, FF, one OpenROAD session each
      - ``make engine-final`` (``views.tcl``)
-     - the top timed with these views against flat timing with both SPEFs (``model_edges`` in ``make flat-timing``)
+     - the top timed with these views against flat timing with both SPEFs, per interface (``model_edges`` in ``make flat-timing``) and per pin (``make check-views``; on run r21's top before its ECO, within 4.8 ps with the SDC's engine derate, below)
    * - ``cone_engine.v``
      - engine
      -
@@ -95,7 +95,7 @@ None of them is kept in the repository, so every file below is rebuilt from the 
      - top, with the engine views inside
      - SS, TT, FF, one OpenROAD session each
      - ``make top-final`` (``views.tcl``)
-     - not yet set against flat timing
+     - ``make check-views`` on run r21's top before its ECO: up to 386.9 ps better than flat timing (``top_views``, open; below)
    * - ``btag_top.v``
      - top
      -

@@ -9,7 +9,7 @@ The top `btag_top` holds the spine, the event store and the four stations of the
 
 ## Sign-off
 
-**Both levels are signed off by one `make signoff` call.**
+**Release 1.0: both levels are signed off by one `make signoff` call.**
 Run r20 is one call in a fresh clone with an empty build folder at commit dc1f9f4, whose flow is that of commit 0d44bf0 (`runs/r20_signoff.rst`).
 It gave **SIGNOFF PASS cone_engine** (28 checks) and **SIGNOFF PASS btag_top** (29 checks), and every project check after them passed: flat timing across both levels, the layout targets, the scan shift of every chain, the four-state reset run, the cluster-bus routes, the clock layers and the engine's LEF check.
 `signoff/pending` lists the views' differences from flat timing (`model_edges`, `top_views`, `top_views_pessimism`), which the project checks report as open.
@@ -59,6 +59,7 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - the engine's Liberty views read hold at the engine outputs better than flat timing: by 20.9 / 15.0 / 11.1 ps per interface in run r20 (`make flat-timing`), and by 32.4 / 22.6 / 16.8 ps per pin at SS / TT / FF on run r21's top before its ECO (`make check-views`). The top's SDC now gives the engine view's cells an early derate from the measured ratio of the engine's early path to the view's arc, and on the same database every engine pin then reads within 4.8 ps. `model_edges` stays in `signoff/pending` until a `make signoff` build with that SDC passes (`doc/integration.rst`)
   - the top's Liberty views read its ports better than flat timing, up to 386.9 ps of setup at `rst_n` and 89.3 ps of hold at `trk_ready` on the same trial (`top_views` in `signoff/pending`); they are not yet fixed
   - `signoff run --release` of the top has not been run on a build of the release commit (see Release 1.0)
+  - the top's routed picture above is run r20's, drawn with the old legend (blackletter face, names cut at the column's edge); the generator now draws a plain, whole legend (`runs/cone_engine_routed.png`, from run r21), and the top's picture waits for a release build's final database
 
 ## Release 1.0
 
