@@ -27,10 +27,13 @@ set engine_cells [get_lib_cells -quiet */cone_engine]
 if {[llength $engine_cells]} {
   set engine_derate ""
   foreach engine_cell $engine_cells {
-    if {![regexp {^cone_engine_(ss|tt|ff)/} [get_full_name $engine_cell] -> engine_corner]} {
-      error "no corner in the engine view's library name [get_full_name $engine_cell]"
+    if {[regexp {^cone_engine_(ss|tt|ff)/} [get_full_name $engine_cell] -> engine_corner]} {
+      set figure [dict get $engine_early $engine_corner]
+    } else {
+      # A stand-in for the engine before its views are built (sign-off's early runs) takes the
+      # smallest figure of all corners.
+      set figure [tcl::mathfunc::min {*}[dict values $engine_early]]
     }
-    set figure [dict get $engine_early $engine_corner]
     if {$engine_derate eq "" || $figure < $engine_derate} {
       set engine_derate $figure
     }
