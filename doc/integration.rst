@@ -251,7 +251,7 @@ The engine's early path to an output is 8 to 12% faster than that arc, not 5%: `
 In the engine's own timing of ``score_data[2]`` at SS, for one, the early path reaches the output at 371.9 ps and the late path at 445.4 ps: the clock buffers differ by more than the derates (the leaf buffer 29.9 ps early and 35.2 ps late, 31.5 and 33.5 ps without the derates, at 5.3 and 6.6 fF of load) and the output inverter ``u_sum/_2031_`` switches the fast way on the early path (falling, 58.3 ps) and the slow way on the late one (rising, 87.0 ps).
 One Liberty arc cannot hold both, so the late arcs stay, and the top's SDC gives the engine view's cells an early cell-delay derate of 0.875 at SS, 0.882 at TT and 0.885 at FF, the smallest ratio of the corner less a margin found on the trial, in place of 0.95.
 Every engine port is registered, so only the clock-to-output arcs carry it.
-The SDC takes the corner from the name of the loaded engine library (``cone_engine_ss`` and so on); the top's flow, which loads SS and FF in one session, takes the smaller figure; a session that reads the engine from its netlist (flat timing) has no such cell and keeps 0.95.
+The SDC takes the corner from the name of the loaded engine library (``cone_engine_ss`` and so on); the top's flow, which loads SS and FF in one session, takes the smaller figure, and the stand-in library of sign-off's early runs, which has no corner in its name, the smallest; a session that reads the engine from its netlist (flat timing) has no such cell and keeps 0.95.
 Sign-off, the top's flow, the check's engine-view session and flat timing's model session all read the derate from the SDC.
 
 The top's views are not yet fixed. On the trial they read:
