@@ -12,6 +12,15 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
 
+# The engines' template banks and vertex tables carry the engine SDC's 10% each way wherever a
+# session times the engines from their netlists (flat timing, the views check's flat session);
+# where the engines are Liberty cells no instance of these memories is timed.
+set engine_srams [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_64x28}]
+if {[llength $engine_srams]} {
+  set_timing_derate -cell_delay -early 0.90 $engine_srams
+  set_timing_derate -cell_delay -late 1.10 $engine_srams
+}
+
 # The engine's Liberty view holds each clock-to-output arc from the engine's late path with the
 # derates set aside (write_timing_model), and the early path inside the engine is faster than
 # that arc by more than the 5% above: its early arrival at an output over the view's arc of the

@@ -59,7 +59,7 @@ top-place: $(TOP_BUILD)/reports/placed.txt
 # The stages after placement read the routed engine's views, one Liberty file a corner, and its
 # final report for the insertion delay that the top's registers are timed to. Those files are
 # build products, so their dates stand for their content.
-TOP_BACKEND_THREADS := 6
+TOP_BACKEND_THREADS := 12
 TOP_FINAL_VIEWS := $(ENGINE_BUILD)/views
 TOP_BACKEND_ENV = TOP_BUILD=$(TOP_BUILD) ENGINE_ABSTRACT=$(TOP_FINAL_VIEWS) ENGINE_BUILD=$(ENGINE_BUILD) \
   PLATFORM_DIR=$(PLATFORM_DIR) PYTHON_EXE=$(or $(PYTHON_EXE),python3)
