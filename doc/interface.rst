@@ -167,7 +167,7 @@ All engine ports are synchronous to ``clk`` (the tap) and lie on the spine-facin
    * - ``rst_n``
      - in
      - 1
-     - synchronous core reset, active low, registered in the spine
+     - synchronous core reset, active low, registered in the spine, with seeds and beats taken from the second cycle in which it is high
    * - ``bc_valid``, ``bc_last``
      - in
      - 1
@@ -199,7 +199,7 @@ All engine ports are synchronous to ``clk`` (the tap) and lie on the spine-facin
    * - ``cfg_valid``
      - in
      - 1
-     - configuration write
+     - configuration write, never high in two consecutive cycles (the top sends one write per control access)
    * - ``cfg_addr``, ``cfg_data``
      - in
      - 12, 32
@@ -304,11 +304,12 @@ The sum never overflows 26 bits, so bits 30:25 repeat the sign.
 Control port
 ------------
 
-The host holds ``ctl_addr``, ``ctl_we`` and ``ctl_wdata`` stable and raises ``ctl_req``.
+The host sets ``ctl_addr``, ``ctl_we`` and ``ctl_wdata`` in the ``ctl_clk`` cycle in which it raises ``ctl_req``, or earlier.
 It keeps them until ``ctl_ack`` rises, then drops ``ctl_req``, and waits for ``ctl_ack`` to fall before the next request.
 ``ctl_rdata`` is valid from the cycle that ``ctl_ack`` rises after a read until ``ctl_req`` falls.
 Every address is acknowledged.
 A read of an address without a register returns 0, and a write to it has no effect.
+``ctl_clk`` may stop while ``ctl_req`` and ``ctl_ack`` are low and neither reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +328,7 @@ A read of an address without a register returns 0, and a write to it has no effe
      - ``ERROR``
      - read, write 1 to clear
      - 0
-     - bit 0 track overflow (beat past 64), bit 1 seed overflow (jet seed past 16)
+     - bit 0 track overflow (beat past 64), bit 1 seed overflow (jet seed past 16). An overflow in the cycle of its clear leaves the bit set.
    * - 0x0002
      - ``EVENTS``
      - read
@@ -419,8 +420,10 @@ Requests that meet
      - the write takes the bank for that cycle and the lanes wait one cycle
    * - a template write while tracks of a round are scored
      - each track read granted before the write sees the old word, each read after it the new word; which tracks of a jet in flight see which is free, so a host changes a template only between events unless the scores in flight may mix
+   * - an ``r2`` or significance-edge write during traffic
+     - each track sees the old or the new value, and which one is free, so a host changes them only between events
    * - a vertex-table write in the cycle that a seed is latched
-     - the write takes the port, the read follows in the next cycle from the bin kept in the context, and the jet gets the new entry if it names that bin
+     - the write takes the port, the read follows in the next cycle from the bin kept in the context, and the jet gets the new entry if it names that bin. At the engine's pins a jet sees a vertex write in its seed's cycle or earlier, and not one a cycle later.
    * - a vertex-table write while a jet is in flight
      - the jet's term was read when its seed was latched and does not change
    * - seeds of an event arrive before, during or after its tracks

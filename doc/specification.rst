@@ -143,6 +143,8 @@ Throughput
 
 A 256-track event is 64 beats and 16 jets are four rounds, so the broadcast alone takes 256 cycles an event.
 The 300-cycle target leaves 44 cycles for seed turnaround, event switch and conflict stalls.
+It holds for events like those of the generator and for events of 16 tracks in each of 16 cones, which take 257 cycles.
+An event of 256 tracks that all lie in every one of its 16 cones takes about 426 cycles, set by the bank conflicts of four lanes on four banks.
 The next event's tracks are written into the other buffer while the current one is broadcast, so the event switch costs only the pipeline restart.
 The workload run of the testbench prints ``FIGURE event_cycles N``, the mean number of cycles between consecutive events' last scores over at least eight events after the first.
 
@@ -191,6 +193,7 @@ A core reset alone:
 - Leaves the cluster bus running.
 
 A control reset alone drops the access in progress without an acknowledge and leaves the core running.
+The host drops ``ctl_req`` during a control reset, and a request still high after it is a new access.
 A write caught by the control reset may or may not have reached its register.
 
 Clocks
@@ -377,7 +380,8 @@ Contexts and resets
 ~~~~~~~~~~~~~~~~~~~
 
 Seeds are latched into the two contexts in arrival order, and beats of round k belong to context k mod 2.
-A seed may reach the pins in the same cycle as its first beat, so the cone match takes the seed from the seed register until the context holds it.
+A seed may reach the pins in any cycle from the previous round's last beat to its own first beat, while at most two rounds, its own included, are not yet scored.
+A seed that comes with its first beat is taken by the cone match from the seed register until the context holds it.
 The vertex table is read in the cycle that the seed is latched, and the term ``vb - vl`` is kept with the context.
 A context is released, and its accumulators cleared, when ``jet_sum`` takes its sums at edge 10.
 An empty seed matches no track, and its score carries ``empty`` with the vertex term as its sum.
@@ -612,7 +616,7 @@ Control port
 
 The ``ctl_clk`` side registers ``ctl_req``, ``ctl_we``, ``ctl_addr`` and ``ctl_wdata`` every cycle.
 The registered request crosses into ``clk`` through ``u_req_sync``.
-The fields cross as qualified data, since the host holds them from before the request until the acknowledge.
+The fields cross as qualified data, since they are registered with the request and the host holds them until the acknowledge.
 The acknowledge level crosses back through ``u_ack_sync``, and ``ctl_ack`` and ``ctl_rdata`` are registers on ``ctl_clk``.
 
 .. list-table::
@@ -1423,7 +1427,7 @@ Every edit that moves a cell or changes the clock comes ahead of detailed routin
 ``flow/btag_top/clock_balance.tcl`` (the stage between the tree and global route, ``balanced.odb``) works with the SS, TT and FF corners loaded, first on wires estimated from placement (procedures in ``flow/btag_top/balance.tcl``):
 
 - a buffer ahead of the clock pin of every port register more than 25 ps ahead of the mean arrival at some corner, of the size that brings it nearest the mean at all three (sign-off allows 50 ps; placement's estimate put ``u_track_ingress/in_last_q`` 34.9 ps ahead at SS where global route read 45.3 ps, and the extraction of run r13 read it 52.4 ps ahead);
-- for every register clock leaf with a pin over 50 ps of slew at TT (sign-off allows 60 ps), its driver moved to the centre of its sinks where it stands more than 20 um from it, or else sized up;
+- for every register clock leaf with a pin over 40 ps of slew at TT (sign-off allows 60 ps), its driver moved to the centre of its sinks where it stands more than 20 um from it, or else sized up;
 - each buffered net of 16 loads or more with a load over 270 ps at SS split in two, the far half taking a copy of its buffer, as in the engine's ECO (``split_slow_nets`` in ``flow/scripts/eco.tcl``).
 
 After legalizing them, the stage routes the block globally for an estimate, sizes the H-tree leg buffers on it (the tap balance, see Clock tree), since the router's choice of layers sets the taps' arrivals, and sizes the cluster-bus output buffers until their outputs read 260 ps or less at SS; both only swap cells, and the cells are legalized again.
@@ -1437,7 +1441,7 @@ ECO on the routed top
 ``flow/btag_top/eco.tcl`` (``make top-eco``) works on the extracted routed top with the SS, TT and FF corners loaded:
 
 - slew repair of what the extraction shows beyond the estimate, with repeaters of ``BUFx4`` and larger, since a repeater beside an engine lands at the nearest free row;
-- setup repair with 5 ps of margin and hold repair with 15 ps (at most 10% new buffers), because flat timing reads the top's hold up to 8 ps worse than the top alone; the 514 registers behind the cluster-bus inputs are repaired with 23 ps of hold uncertainty in place of the SDC's 8, since flat timing counts their input budgets from an engine register (7.6 ps earlier at FF in run r16, call 6, where ``clu_in_data[509]`` read -6.6 ps flat and +1.0 ps in the top);
+- setup repair with 5 ps of margin and hold repair with 15 ps (at most 15% new buffers), because flat timing reads the top's hold up to 8 ps worse than the top alone; the 514 registers behind the cluster-bus inputs are repaired with 23 ps of hold uncertainty in place of the SDC's 8, since flat timing counts their input budgets from an engine register (7.6 ps earlier at FF in run r16, call 6, where ``clu_in_data[509]`` read -6.6 ps flat and +1.0 ps in the top);
 - every signal wire taken off and the block routed again from its guides, with the straight guides of the cluster bus and the H-tree set again, as the engine's ECO does;
 - late clock leaves sped and hold on the routed result lifted by threshold-voltage swaps (``flow/btag_top/eco_hold.tcl``), described below;
 - the routed result timed one corner a session by ``flow/btag_top/eco_check.tcl``, which stops the flow when setup or hold at a corner reads more than 4 ps worse than the last repair's own figure there (``reports/eco_repair.txt``). On the routed top of run r13 the check read hold -6.4 ps at FF, as sign-off did, and stopped.
@@ -1458,7 +1462,7 @@ The stage gave the same figures in run r15 (call 2 of ``make signoff``), whose s
 
 Before the hold swaps, the same step speeds late clock leaves for the skew across the hierarchy (100 ps at SS).
 The earliest registers are SRAM clock pins, the top's event store first, and the step reads the same arrivals at the top's registers as flat timing.
-The driver of every leaf with a top register more than 92 ps after the earliest top register at SS gets the next faster threshold voltage (RVT to LVT, LVT to SLVT); a swap stands only with 10 ps of setup into the leaf's registers (D and SI) and 3 ps of hold through their outputs at every corner.
+The driver of every leaf with a top register more than 90 ps after the earliest top register at SS gets the next faster threshold voltage (RVT to LVT, LVT to SLVT); a swap stands only with 10 ps of setup into the leaf's registers (D and SI) and 3 ps of hold through their outputs at every corner.
 In run r16 (call 6) the flat skew read 103.7 ps at SS; on a copy of that call's routed database, with this step and the cluster-bus hold margin above, four leaf drivers went to SLVT, the latest top register came from 490.0 to 482.9 ps, and flat timing read 94.4 ps (a trial by hand, ``runs/r16_signoff.rst``).
 
 Clock tree
@@ -1879,7 +1883,7 @@ What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
 - The fixed latencies inside the design (four cycles from the event-store read to every engine, 16 cycles from the last match to the score) are asserted in the RTL, since the bench does not look inside. The bench bounds only their sum, in the timing above.
-- The RTL's own assertions are not gated by a reset having been seen. When the design starts from a random state, as in the ``resets`` run and in gate-level runs from random starts, they can fire before the first reset.
+- The RTL's own assertions check nothing until the reset has been read asserted on eight ``clk`` edges (``reset_seen``), so that a run from a random state, as in the ``resets`` run and gate-level runs, does not fire them on the unknown state before the first reset. Those of ``ctl_port`` wait for both resets, and the one of ``event_store`` for eight edges without a read or a write.
 - Which tracks of a jet in flight see a template write is free, so templates in use are never written during traffic.
 - A vertex write in the exact cycle that a seed is latched cannot be aimed at from the ports. The ``config`` run makes such meetings likely without showing that one happened.
 - The scan ports are held at 0.
