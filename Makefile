@@ -20,6 +20,7 @@ help:
 	@echo "make engine-final           cone_engine to GDS and its routed views"
 	@echo "make top-final              btag_top to GDS, with the engine's GDS merged, and its views"
 	@echo "make handoff                GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make check-handoff-sdc      the hand-off SDCs read alone in plain sta"
 	@echo "make check-abstract         the engine LEF against its GDS and final database"
 	@echo "make signoff                both levels to GDS, their sign-off runs and the flat timing"
 
@@ -126,9 +127,11 @@ check-bumps-fault: $(ENGINE_BUILD)/floorplan.odb
 	echo "the bump generator rejects a floorplan without engines"
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of each mode, for both levels.
+# GDS, LEF, Liberty and SPEF of each corner and netlist of both levels, and an SDC of each mode and
+# corner with its port budgets written as plain figures, which any STA reads without the sign-off
+# install that the sources need.
 HANDOFF := build/handoff
-.PHONY: handoff
+.PHONY: handoff check-handoff-sdc check-handoff-sdc-fault
 
 handoff: engine-final top-final
 	rm -rf $(HANDOFF)
@@ -137,13 +140,31 @@ handoff: engine-final top-final
 	cp $(ENGINE_BUILD)/views/cone_engine.lef $(ENGINE_BUILD)/views/cone_engine.v $(HANDOFF)/cone_engine/
 	cp $(foreach corner,ss tt ff,$(ENGINE_BUILD)/views/cone_engine_$(corner).lib $(ENGINE_BUILD)/views/cone_engine_$(corner).spef) \
 	  $(HANDOFF)/cone_engine/
-	cp $(ENGINE_SDC) $(HANDOFF)/cone_engine/
 	cp $(TOP_BUILD)/final.gds $(HANDOFF)/btag_top/btag_top.gds
 	cp $(TOP_BUILD)/views/btag_top.lef $(TOP_BUILD)/views/btag_top.v $(HANDOFF)/btag_top/
 	cp $(foreach corner,ss tt ff,$(TOP_BUILD)/views/btag_top_$(corner).lib $(TOP_BUILD)/views/btag_top_$(corner).spef) \
 	  $(HANDOFF)/btag_top/
-	cp $(TOP_SDC) $(HANDOFF)/btag_top/
+	HANDOFF=$(HANDOFF) scripts/handoff_sdc.sh write
 	ls -l $(HANDOFF)/*
+
+# Each written SDC is read in a plain sta session with the hand-off netlist and SPEF, and must give
+# the slack at every port that the source SDC gives in sign-off's setting.
+check-handoff-sdc:
+	HANDOFF=$(HANDOFF) scripts/handoff_sdc.sh check
+
+# The check must reject the sources as the hand-off held them before, which need the sign-off install.
+check-handoff-sdc-fault:
+	rm -rf $(CHECKS)/handoff_sdc_fault
+	for level in cone_engine btag_top; do \
+	  mkdir -p $(CHECKS)/handoff_sdc_fault/sdc/$$level; \
+	  cp constraints/$$level.func.sdc $(CHECKS)/handoff_sdc_fault/sdc/$$level/$$level.func.ss.sdc; \
+	done
+	if SDC_DIR=$(CHECKS)/handoff_sdc_fault/sdc WORK=$(CHECKS)/handoff_sdc_fault NATIVE=build/checks/handoff_sdc/native \
+	  MODES=func CORNERS=SS scripts/handoff_sdc.sh check > $(CHECKS)/handoff_sdc_fault.log 2>&1; then \
+	  echo "the hand-off SDC check passed the source SDCs"; exit 1; fi
+	grep -q "^FAIL cone_engine func SS: Error: .*the SDC sources /opt/signoff/sdc.tcl" $(CHECKS)/handoff_sdc_fault.log
+	grep -q "^FAIL btag_top func SS: Error: .*the SDC sources /opt/signoff/sdc.tcl" $(CHECKS)/handoff_sdc_fault.log
+	echo "the hand-off SDC check rejects SDCs that need the sign-off install"
 
 # LAYOUT PICTURES
 # The routed levels' pictures in runs/ are made from their final databases.
@@ -167,7 +188,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-cone_engine handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-btag_top || status=1; \
-	$(MAKE) --no-print-directory -k flat-timing targets scan-shift four-state bus-routes clock-layers check-abstract check-views || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing targets scan-shift four-state bus-routes clock-layers check-abstract check-views check-handoff-sdc || status=1; \
 	exit $$status
 
 # ROUTES OF THE ROUTED TOP

@@ -11,10 +11,11 @@ flat-timing: $(ENGINE_BUILD)/views/cone_engine.lef $(TOP_BUILD)/final.odb
 
 # The check must reject a report with a garbled figure, a report that lacks a tap, a report
 # without its worst paths, a tap spread over its limit unless it is pending, an engine view that
-# reads hold better than flat timing, a cell inside an engine over its slew limit, a missing SPEF
-# and an engine SPEF that lacks nets. A clean
+# reads hold better than flat timing, a cell inside an engine over its slew limit, a missing SPEF,
+# an engine SRAM timed with less derate than the engine's SDC gives it (in a report, and in an STA
+# run with the top's SDC without its engine SRAM lines) and an engine SPEF that lacks nets. A clean
 # report must pass first, so that each rejection is the fault's own.
-FLAT_CASES := clean garbled no_tap no_paths wide_taps optimistic_model slow_engine_input
+FLAT_CASES := clean garbled no_tap no_paths wide_taps optimistic_model slow_engine_input weak_sram_derate
 flat_report = RUN_STA=0 MODES=func CORNERS=SS PENDING=$(2) WORK=$(MEASURE_FAULT)/timing_$(1) \
   scripts/flat_timing.sh > $(MEASURE_FAULT)/timing_$(1)$(3).log
 
@@ -50,6 +51,23 @@ flat-timing-fault: $(ENGINE_BUILD)/views/cone_engine.lef $(TOP_BUILD)/final.odb
 	  echo "the flat timing check passed a cell inside an engine over its slew limit"; exit 1; fi
 	grep -q "^FAIL func SS flat_slew: 1 pins over their cell's max slew, the worst u_engine_nw/hold3511/A (slack -406.2 ps)" \
 	  $(MEASURE_FAULT)/timing_slow_engine_input.log
+	sed -i 's/^sram_derate \([0-9]*\) \([0-9.]*\) \([0-9.]*\) [0-9.]*/sram_derate \1 \2 \3 0.950/' \
+	  $(MEASURE_FAULT)/timing_weak_sram_derate/func_SS.txt
+	if $(call flat_report,weak_sram_derate,/dev/null); then \
+	  echo "the flat timing check passed an engine SRAM with less derate than the engine's SDC"; exit 1; fi
+	grep -q "^FAIL func SS sram_derate: 20 engine SRAMs, clock to output at most 0.950 early" \
+	  $(MEASURE_FAULT)/timing_weak_sram_derate.log
+	mkdir -p $(MEASURE_FAULT)/unmended_sdc
+	for mode in func shift; do \
+	  sed -f tests/cases/no_engine_sram_derate.sed constraints/btag_top.$$mode.sdc > $(MEASURE_FAULT)/unmended_sdc/btag_top.$$mode.sdc; \
+	  if cmp -s constraints/btag_top.$$mode.sdc $(MEASURE_FAULT)/unmended_sdc/btag_top.$$mode.sdc; then \
+	    echo "the top's $$mode SDC has no engine SRAM derate to take out"; exit 1; fi; \
+	done
+	if TOP_SDC_DIR=$(MEASURE_FAULT)/unmended_sdc MODES=func CORNERS=SS WORK=$(MEASURE_FAULT)/timing_unmended \
+	  scripts/flat_timing.sh > $(MEASURE_FAULT)/timing_unmended.log; then \
+	  echo "the flat timing check passed engine SRAMs at the global derate"; exit 1; fi
+	grep -q "^FAIL func SS sram_derate: 20 engine SRAMs, clock to output at most 0.950 early and at least 1.050 late" \
+	  $(MEASURE_FAULT)/timing_unmended.log
 	if ENGINE_SPEF_FF=$(MEASURE_FAULT)/absent.spef MODES=func CORNERS=SS WORK=$(MEASURE_FAULT)/timing_absent \
 	  scripts/flat_timing.sh > $(MEASURE_FAULT)/timing_absent.log; then \
 	  echo "the flat timing check ran without an engine SPEF"; exit 1; fi

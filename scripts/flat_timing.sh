@@ -17,6 +17,7 @@ engine_spef_ff=${ENGINE_SPEF_FF:-build/cone_engine/views/cone_engine_ff.spef}
 engine_views=${ENGINE_VIEWS:-build/cone_engine/views}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 run_sta=${RUN_STA:-1}
+top_sdc_dir=${TOP_SDC_DIR:-constraints}
 sta_seconds=${STA_SECONDS:-1800}
 max_insertion=595
 max_skew=100
@@ -71,7 +72,7 @@ if [ "$run_sta" = 1 ]; then
   missing=0
   for file in "$top_netlist" "$engine_netlist" "$top_spef_ss" "$top_spef_tt" "$top_spef_ff" "$engine_spef_ss" \
     "$engine_spef_tt" "$engine_spef_ff" "$engine_views"/cone_engine_{ss,tt,ff}.lib \
-    constraints/btag_top.func.sdc constraints/btag_top.shift.sdc /opt/signoff/sdc.tcl; do
+    "$top_sdc_dir"/btag_top.{func,shift}.sdc constraints/cone_engine.{func,shift}.sdc /opt/signoff/sdc.tcl; do
     if [ ! -s "$file" ]; then
       judge FAIL inputs "$file is missing or empty"
       missing=1
@@ -102,6 +103,7 @@ if [ "$run_sta" = 1 ]; then
         KIND=$kind MODE=$mode CORNER=$corner REPORT="$work/$run.txt" PATHS="$work/${run}_paths.txt" \
           PLATFORM_DIR="$platform" TOP_NETLIST="$top_netlist" ENGINE_NETLIST="$engine_netlist" \
           ENGINE_LIBERTY="$engine_views/cone_engine_${corner,,}.lib" TOP_SPEF="$top_spef" ENGINE_SPEF="$engine_spef" \
+          TOP_SDC="$top_sdc_dir/btag_top.$mode.sdc" ENGINE_SDC=constraints/cone_engine.$mode.sdc \
           timeout "$sta_seconds" sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$work/$run.log" 2>&1 &
         jobs[$run]=$!
       done
@@ -163,6 +165,8 @@ for mode in $modes; do
         edge[${BASH_REMATCH[2]}.${BASH_REMATCH[3]}.${BASH_REMATCH[1]}]=${BASH_REMATCH[4]}
       elif [[ $line =~ ^interface\ ([A-Za-z0-9_]+)\ (bc|seed|score|cfg|rst|scan)\ (-?[0-9]+\.[0-9]|none)\ (-?[0-9]+\.[0-9]|none)$ ]]; then
         interface[${BASH_REMATCH[1]}.${BASH_REMATCH[2]}]="${BASH_REMATCH[3]} ${BASH_REMATCH[4]}"
+      elif [[ $line =~ ^sram_derate\ ([0-9]+)\ ([0-9]\.[0-9]{3})\ ([0-9]\.[0-9]{3})\ ([0-9]\.[0-9]{3})\ ([0-9]\.[0-9]{3})\ ([^ ]+)\ ([^ ]+)$ ]]; then
+        figure[sram_derate]="${BASH_REMATCH[*]:1}"
       elif [ "$line" = end ]; then
         figure[end]=1
       else
@@ -171,7 +175,7 @@ for mode in $modes; do
     done < "$file"
 
     required="engines registers unclocked setup_wns setup_tns hold_wns hold_tns insertion_max insertion_min skew"
-    required="$required tap_spread hold_buffers slew_violations capacitance_violations end"
+    required="$required tap_spread hold_buffers slew_violations capacitance_violations sram_derate end"
     complete=1
     for key in $required; do
       if [ -z "${figure[$key]:-}" ]; then
@@ -209,6 +213,17 @@ for mode in $modes; do
       judge PASS "$name clock" "clk reaches all ${figure[registers]} registers (flops and SRAM clock pins)"
     else
       judge FAIL "$name clock" "${figure[unclocked]} clk registers have no rising clock arrival, ${figure[registers]} have one"
+    fi
+
+    # The engine's SRAMs carry the engine SDC's own derate, which no pending entry can excuse.
+    read -r count early_required late_required early late early_sram late_sram <<< "${figure[sram_derate]}"
+    text="$count engine SRAMs, clock to output at most $early early and at least $late late"
+    text="$text ($early_sram, $late_sram), the engine SDC's $early_required and $late_required"
+    if awk -v a="$early" -v b="$early_required" -v c="$late" -v d="$late_required" \
+      'BEGIN { exit !(a <= b + 0.0005 && c >= d - 0.0005) }'; then
+      judge PASS "$name sram_derate" "$text"
+    else
+      judge FAIL "$name sram_derate" "$text"
     fi
 
     # Parasitics are an input, so a net without them is never a pending target.

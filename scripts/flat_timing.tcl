@@ -75,7 +75,7 @@ dict for {owner count} $unannotated {
 # CONSTRAINTS
 # The flag makes the SDC's port budget procedures propagate the clocks through the built tree.
 set ::clock_tree_built 1
-read_sdc constraints/btag_top.$mode.sdc
+read_sdc $::env(TOP_SDC)
 
 # SLACK
 puts $report [format "setup_wns %.1f" [worst_slack -max]]
@@ -257,6 +257,80 @@ foreach engine $engines {
     puts $report "interface $engine $interface [worst_through $pins max] [worst_through $pins min]"
   }
 }
+
+
+# ENGINE SRAM DERATE
+# The engine's SDC gives its SRAM cells a derate of their own, and flat timing must time them no
+# more leniently. Each SRAM's clock-to-output delays are read with the session's derates and again
+# with the instance's derate set to 1.0, last, because that second reading changes the timing.
+set channel [open $::env(ENGINE_SDC)]
+set engine_sdc [read $channel]
+close $channel
+if {![regexp {\nset sram_cells \[get_lib_cells \{([^\}]+)\}\]} $engine_sdc -> sram_patterns]
+    || ![regexp {\nset_timing_derate -cell_delay -early ([0-9.]+) \$sram_cells\n} $engine_sdc -> required_early]
+    || ![regexp {\nset_timing_derate -cell_delay -late ([0-9.]+) \$sram_cells\n} $engine_sdc -> required_late]} {
+  error "$::env(ENGINE_SDC) gives its SRAM cells no derate in the form read here"
+}
+
+proc sram_delays {srams} {
+  set delays {}
+  foreach sram $srams {
+    set name [get_full_name $sram]
+    set clock [get_pins $name/clk]
+    set clock_early [get_property $clock arrival_min_rise]
+    set clock_late [get_property $clock arrival_max_rise]
+    foreach output [get_pins -filter direction==output -of_objects $sram] {
+      foreach edge {rise fall} {
+        set early [get_property $output arrival_min_$edge]
+        set late [get_property $output arrival_max_$edge]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+          continue
+        }
+        dict set delays [list $name [get_full_name $output] $edge] [list [expr {$early - $clock_early}] [expr {$late - $clock_late}]]
+      }
+    }
+  }
+  return $delays
+}
+
+set srams {}
+foreach engine $engines {
+  foreach pattern $sram_patterns {
+    set found [get_cells -quiet -filter "ref_name==[lindex [split $pattern /] end]" $engine/*]
+    if {![llength $found]} {
+      error "no $pattern in $engine"
+    }
+    lappend srams {*}$found
+  }
+}
+set derated [sram_delays $srams]
+set_timing_derate -cell_delay -early 1.0 $srams
+set_timing_derate -cell_delay -late 1.0 $srams
+set plain [sram_delays $srams]
+set early_worst {0.0 none}
+set late_worst {100.0 none}
+set measured {}
+dict for {key figures} $derated {
+  lassign $figures early late
+  lassign [dict get $plain $key] plain_early plain_late
+  if {$plain_early <= 0.0 || $plain_late <= 0.0} {
+    error "no clock-to-output delay at [lindex $key 1] ([lindex $key 2])"
+  }
+  dict set measured [lindex $key 0] 1
+  set early_ratio [expr {$early / $plain_early}]
+  set late_ratio [expr {$late / $plain_late}]
+  if {$early_ratio > [lindex $early_worst 0]} {
+    set early_worst [list $early_ratio [lindex $key 0]]
+  }
+  if {$late_ratio < [lindex $late_worst 0]} {
+    set late_worst [list $late_ratio [lindex $key 0]]
+  }
+}
+if {[dict size $measured] != [llength $srams]} {
+  error "[expr {[llength $srams] - [dict size $measured]}] engine SRAMs have no timed output"
+}
+puts $report [format "sram_derate %d %.3f %.3f %.3f %.3f %s %s" [llength $srams] $required_early $required_late \
+  [lindex $early_worst 0] [lindex $late_worst 0] [lindex $early_worst 1] [lindex $late_worst 1]]
 
 puts $report end
 close $report
