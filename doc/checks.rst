@@ -156,6 +156,7 @@ Each session holds one corner only.
 - The top's netlist (``build/btag_top/views/btag_top.v``) and the engine's (``build/cone_engine/views/cone_engine.v``) are linked flat under ``btag_top``.
 - The top SPEF of the corner is read, and the engine SPEF of the corner is read once for every ``cone_engine`` instance found in the netlist, under that instance's path.
 - The top SDC of the mode is read with ``::clock_tree_built`` set, so that the clocks are propagated and the port budgets count from the flat mean arrival.
+  It gives the engines' template banks and vertex tables the engine SDC's 10% each way, which a session with the engines as Liberty cells does not need.
 
 The ICG cells of the kit carry their fall arc from ``CLK`` to ``GCLK`` only as conditional arcs.
 With ``scan_en`` at 1 one condition is true, and OpenSTA (the standalone 3.1 and the one inside OpenROAD alike) then disables the unconditional arc, which also carries the rise.
@@ -206,6 +207,10 @@ This changes nothing in ``func``, where no condition is true, and every figure c
      - pins over their Liberty max_capacitance, likewise
      - none
      - ``flat_capacitance``
+   * - derate of the engines' SRAMs
+     - clock-to-output delay of every output edge of each ``fakeram_256x64`` and ``fakeram7_64x28`` inside each engine copy (the cells that the engine SDC's ``sram_cells`` names), read as the arrival at the output less that at ``clk``, over the same delay with the instance's derate set to 1.0; the largest early and the smallest late ratio
+     - at most the engine SDC's early figure and at least its late one (0.90 and 1.10), never pending
+     - ``sram_derate``
    * - engine view against flat timing
      - for each interface of each engine copy (``bc_*``, ``seed_*``, ``score_*``, ``cfg_*``, ``rst_n``, ``scan_*``), the worst setup and hold slack of the model session (paths to the view's input pins and through its output pins) less that of the flat session (paths through the same pins)
      - at most 10 ps
@@ -245,6 +250,8 @@ Every session writes ``build/checks/flat/timing/MODE_CORNER.txt``, one figure a 
      - two lines of each per engine
    * - ``interface INSTANCE GROUP SETUP HOLD``
      - worst slack through the pins of one interface, six lines per engine, ``none`` where no path is timed
+   * - ``sram_derate COUNT EARLY_LIMIT LATE_LIMIT EARLY LATE EARLY_SRAM LATE_SRAM``
+     - the engines' SRAMs, the engine SDC's figures, the largest early and the smallest late ratio and the SRAMs that give them
    * - ``end``
      - last line
 
@@ -395,6 +402,12 @@ Bad inputs
    * - flat timing
      - ``tests/cases/slow_engine_input.sed``, one hold buffer inside ``u_engine_nw`` 406.2 ps over its slew limit
      - ``flat_slew`` fails
+   * - flat timing
+     - the ``sram_derate`` line with an early ratio of 0.950
+     - ``sram_derate`` fails
+   * - flat timing
+     - an STA run (func, SS) with the top's SDCs less their engine SRAM lines (``tests/cases/no_engine_sram_derate.sed``)
+     - ``sram_derate`` fails at 0.950 early and 1.050 late
    * - flat timing
      - a missing engine SPEF
      - fails on its inputs before ``sta`` starts

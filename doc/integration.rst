@@ -40,7 +40,7 @@ Test
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels from their final databases into ``build/handoff/cone_engine/`` and ``build/handoff/btag_top/``.
+``make handoff`` copies the views of both levels from their final databases into ``build/handoff/cone_engine/`` and ``build/handoff/btag_top/``, and writes their SDCs.
 None of them is kept in the repository, so every file below is rebuilt from the sources.
 
 .. list-table::
@@ -76,11 +76,11 @@ None of them is kept in the repository, so every file below is rebuilt from the 
      - SS, TT, FF
      - ``make engine-final``
      - flat timing, which fails on any driven net of an engine copy without parasitics
-   * - ``cone_engine.func.sdc``, ``cone_engine.shift.sdc``
+   * - ``cone_engine.func.ss.sdc`` to ``cone_engine.shift.ff.sdc``
      - engine
-     - func, shift
-     - the sources in ``constraints/``
-     - read by the engine's sign-off run in its two modes
+     - func and shift at SS, TT and FF
+     - ``make handoff`` (``scripts/handoff_sdc.sh``)
+     - ``make check-handoff-sdc`` (below)
    * - ``btag_top.gds``
      - top, with the engine's GDS merged
      -
@@ -106,11 +106,20 @@ None of them is kept in the repository, so every file below is rebuilt from the 
      - SS, TT, FF
      - ``make top-final``
      - flat timing, which fails on any driven net of the top without parasitics
-   * - ``btag_top.func.sdc``, ``btag_top.shift.sdc``
+   * - ``btag_top.func.ss.sdc`` to ``btag_top.shift.ff.sdc``
      - top
-     - func, shift
-     - the sources in ``constraints/``
-     - read by the top's sign-off run in its two modes
+     - func and shift at SS, TT and FF
+     - ``make handoff`` (``scripts/handoff_sdc.sh``)
+     - ``make check-handoff-sdc`` (below)
+
+The SDCs in ``constraints/`` count each port budget from the clock arrival at a reference register, which ``at_mean_arrival`` finds in the layout through a procedure of the sign-off install, so they read only where that install is.
+The hand-off SDCs are written from them, one a mode and corner, in an OpenROAD session of the level's final database with its SPEF (``scripts/handoff_sdc.tcl``).
+Each budget becomes a plain delay against the clock's edge: the reference register's late arrival is added to an input's ``-max`` budget and taken from an output's, and its early arrival likewise for ``-min``.
+Every other line is OpenSTA's ``write_sdc`` of the source, with the clocks propagated.
+So the SDC of a corner must be read with that corner's Liberty and SPEF.
+``make check-handoff-sdc`` reads each written SDC in a plain ``sta`` session with the hand-off netlist, Liberty and SPEF of its corner, where sourcing any file is an error.
+It fails on any message while the SDC is read, and unless the worst setup and hold slack and the slack at every port agree within 0.1 ps with a session that reads the source SDC on the final database as sign-off does.
+Its fault case (``make check-handoff-sdc-fault``) gives it the source SDCs, which stop at their line ``source /opt/signoff/sdc.tcl``.
 
 The Liberty views are written from a copy of the func SDC without its driving cells, because ``write_timing_model`` would count the clock port's driver into every arc.
 Uncertainty is taken out of that copy, since the level above applies its own.

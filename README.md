@@ -67,7 +67,7 @@ Release 1.0 is commit bc11aaf, tagged `v1.0`.
 Its flow is that of commit 0d44bf0; the two commits after 0d44bf0 change only documents.
 Run r20 built it (at commit dc1f9f4, whose flow is the same) in one `make signoff` call from a fresh clone, with the verdicts above.
 
-- Contents: nothing built is committed. `make signoff` builds both levels, their sign-off runs and the project's checks, and `make handoff` writes the hand-off views of both levels into `build/handoff/`: GDS (the top's with the engine merged), abstract LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of both modes. `doc/integration.rst` lists each view, its make target and how it was checked.
+- Contents: nothing built is committed. `make signoff` builds both levels, their sign-off runs and the project's checks, and `make handoff` writes the hand-off views of both levels into `build/handoff/`: GDS (the top's with the engine merged), abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, and an SDC for each mode and corner whose port budgets are plain delays, so that it reads in any STA without the sign-off install. `doc/integration.rst` lists each view, its make target and how it was checked.
 - Checked with: the two sign-off runs of `make signoff` and its project checks (run r20).
 - Release bars: `signoff run --release` passed at the engine on run r21, a fresh `make signoff` call at bc11aaf: **SIGNOFF PASS cone_engine: 29 passed** (`runs/r21_release.rst`). At the top it has not been run: r21's call ran about twice as slow as r20's and had reached the top's ECO when its session ended, so release 1.0 stands with the top's release bars open.
 - Open: the items listed above.
@@ -89,8 +89,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 | `make top-place` | `btag_top` synthesis, floorplan, grid, scan and placement into `build/btag_top/` |
 | `make top-eco` | the top's ECO on the extracted routed database: tap balance, early port registers and slow clock leaves, slew, setup and hold repair, and routing again |
 | `make top-final` | the top's H-tree and register trees, routing, ECO, fill, GDS with the engine merged, and its views |
-| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of both levels into `build/handoff/` |
-| `make signoff` | both levels to GDS, the sign-off run of the engine (beside the top's layout) and then of the top, and the project checks: flat timing, the layout targets, scan shift, four-state, bus routes, clock layers, the engine's LEF and the views |
+| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist, and SDC of each mode and corner of both levels into `build/handoff/` |
+| `make check-handoff-sdc` | each hand-off SDC read alone in plain `sta`, against the slack at every port that the source SDC gives, with `make check-handoff-sdc-fault` for its bad input |
+| `make signoff` | both levels to GDS, the sign-off run of the engine (beside the top's layout) and then of the top, and the project checks: flat timing, the layout targets, scan shift, four-state, bus routes, clock layers, the engine's LEF, the views and the hand-off SDCs |
 | `make signoff-cone_engine`, `make signoff-btag_top` | one level's whole sign-off run, with its figures recorded in `runs/signoff.csv` |
 | `make flat-timing`, `make targets` | flat timing across both levels in `sta`, and the layout targets, each with a `-fault` target for its bad inputs |
 | `make check-views` | both levels' Liberty views against flat timing, pin by pin, at SS, TT and FF in both modes, with `make check-views-fault` for its bad input |
