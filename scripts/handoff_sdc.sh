@@ -77,6 +77,7 @@ for level in $levels; do
         for kind in native written; do
           if [ $kind = native ]; then out=$native/${level}_${mode}_$corner.txt; else out=$sdc; fi
           start "$name $kind" "$work/${level}_${mode}_${corner}_$kind.log" env "${environment[@]}" KIND=$kind \
+            LIB_PREFIX="$work/${level}_${mode}_${corner}_$kind" \
             ODB=$build/final.odb SDC=constraints/$level.$mode.sdc OUT="$out" \
             openroad -threads 1 -no_init -no_splash -exit scripts/handoff_sdc.tcl
         done

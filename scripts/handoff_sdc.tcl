@@ -6,7 +6,7 @@ set kind $::env(KIND)
 # DESIGN
 # The libraries are those of the plain session that checks the written SDC.
 source scripts/sta_libs.tcl
-read_signoff_libs $corner [file rootname $::env(OUT)]
+read_signoff_libs $corner $::env(LIB_PREFIX)
 if {$level eq "btag_top"} {
   read_liberty $::env(ENGINE_LIBERTY)
 }

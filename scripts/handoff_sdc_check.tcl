@@ -15,12 +15,15 @@ read_spef $::env(SPEF)
 # PLAIN READING
 # The hand-off SDC must stand on its own in any STA, so a file that it sources is an error here,
 # and the lines around read_sdc let the caller find every message that the SDC gives.
+source scripts/port_slacks.tcl
+rename ::source ::check_source
 proc ::source {args} {
   error "the SDC sources [lindex $args end]"
 }
 puts "READ_SDC BEGIN"
 read_sdc $::env(SDC)
 puts "READ_SDC END"
+rename ::source {}
+rename ::check_source ::source
 
-source scripts/port_slacks.tcl
 write_port_slacks $::env(REPORT) "handoff_sdc written $level $mode $corner"
