@@ -5,7 +5,7 @@ An event of up to 256 tracks is written into a ping-pong event store and broadca
 Four hardened cone engines, placed as mirrored pairs beside the spine, each take one jet seed a round, keep the tracks inside the jet's cone, look up b and light log-densities for each track's impact-parameter significances in four template banks, and sum the log-ratios into a jet score.
 The top `btag_top` holds the spine, the event store and the four stations of the calorimeter trigger's cluster bus, and `cone_engine` is the hardened partition.
 
-![btag_top routed: the four engines and the event-store SRAMs as hard macros in dark grey, the spine's units in colour](runs/btag_top_routed.png)
+![btag_top routed (run r22): the four engines and the event-store SRAMs as hard macros in dark grey, the spine's units in colour](runs/btag_top_routed.png)
 
 ## Sign-off
 
@@ -15,7 +15,9 @@ It gave **SIGNOFF PASS cone_engine** (28 checks) and **SIGNOFF PASS btag_top** (
 `signoff/pending` lists the views' differences from flat timing (`model_edges`, `top_views`, `top_views_pessimism`), which the project checks report as open.
 The RTL is frozen at commit fc25c87 and has not changed since.
 
-These verdicts are release 1.0's (commit bc11aaf, tag `v1.0`, below). The commits after it begin release 1.1: the views check (`make check-views`, now among `make signoff`'s project checks) and an early derate on the engine view's cells in the top's SDC. That SDC changes the top's build, and no `make signoff` call has built it yet: its effect so far is measured only by the views check on run r21's top before its ECO (`doc/integration.rst`).
+These verdicts are release 1.0's (commit bc11aaf, tag `v1.0`, below).
+
+Run r22 built main again in one `make signoff` call from a fresh clone at commit 82319d7, moved to d205e95 during the call (`runs/r22_signoff.rst`). Its top's SDC adds the engine view's early derate and gives the engines' SRAMs the engine SDC's 10% in flat timing; its hand-off writes plain SDCs. The layout came out as r20's, figure for figure. It gave **SIGNOFF PASS cone_engine** (28 checks), and flat timing with the SRAMs at 10%, the hand-off SDC check, the views check and every other project check passed or stayed open only as listed in `signoff/pending`; those checks ran by hand in the clone beside the top's sign-off run, whose verdict is in the run record.
 
 ## Targets and results
 
@@ -40,7 +42,7 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
 | spread of the four engine taps | within 20 ps | 6.9 ps at SS, 5.7 ps at FF (flat) | r20 |
 | hold buffers | under 10% of cell area | 7.12% of the flat standard-cell area (26,845 buffers, Liberty areas) | r20 |
 | static IR drop | 2.5% per rail (0.5% engine, 2.0% top) | engine 0.47% (r21, its sign-off run); top 1.39% VDD, 1.50% VSS (r17) | r21, r17 |
-| flat timing with parasitics | met | setup +1.9 ps at SS; hold +11.1 ps at SS, +10.8 ps at TT, +2.9 ps at FF (-0.5 / -0.4 ps at SS / FF in r19); no pin over its slew or capacitance limit, the engines' cells included | r20 |
+| flat timing with parasitics | met | setup +1.9 ps at SS; hold +11.1 ps at SS, +10.8 ps at TT, +2.9 ps at FF; the engines' SRAMs at the engine SDC's 10% (r22); no pin over its slew or capacitance limit, the engines' cells included | r20, r22 |
 
 ## What is closed and what is open
 
@@ -56,10 +58,9 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
   - flat hold at FF is +2.9 ps (run r20), on cluster-bus input paths from `clu_in_data` into `u_station0` that the ECO's hold step can't lift to 23 ps in the top alone, with no slower flavour left on them
   - the ECO's hold repair reaches its buffer limit of 15% (RSZ-0060) and keeps its buffers; the stage's checks pass
   - the flow's own timing with `scan_en` free is +1.9 ps at SS; neither sign-off mode has such a path (`scan_en` is held in both, and shift runs at 10 ns)
-  - the engine's Liberty views read hold at the engine outputs better than flat timing: by 20.9 / 15.0 / 11.1 ps per interface in run r20 (`make flat-timing`), and by 32.4 / 22.6 / 16.8 ps per pin at SS / TT / FF on run r21's top before its ECO (`make check-views`). The top's SDC now gives the engine view's cells an early derate from the measured ratio of the engine's early path to the view's arc, and on the same database every engine pin then reads within 4.8 ps. `model_edges` stays in `signoff/pending` until a `make signoff` build with that SDC passes (`doc/integration.rst`)
-  - the top's Liberty views read its ports better than flat timing, up to 386.9 ps of setup at `rst_n` and 89.3 ps of hold at `trk_ready` on the same trial (`top_views` in `signoff/pending`); they are not yet fixed
+  - `model_edges`: per pin the engine's views read within 4.8 / 3.9 / 2.6 ps of flat timing at SS / TT / FF (`make check-views`, run r22, passed), but flat timing's per-interface comparison reads 16.4 ps at SS, where its two sessions count the port budgets from different reference registers; listed in `signoff/pending`
+  - the top's Liberty views read its ports better than flat timing, up to 387.4 ps of setup at `rst_n` and 88.6 ps of hold at `trk_ready` (`top_views`), and setup at seven `clu_in_data` inputs up to 33.9 ps worse (`top_views_pessimism`), run r22; they are not yet fixed
   - `signoff run --release` of the top has not been run on a build of the release commit (see Release 1.0)
-  - the top's routed picture above is run r20's, drawn with the old legend (blackletter face, names cut at the column's edge); the generator now draws a plain, whole legend (`runs/cone_engine_routed.png`, from run r21), and the top's picture waits for a release build's final database
 
 ## Release 1.0
 
