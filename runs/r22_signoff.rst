@@ -7,7 +7,17 @@ During the call the clone was moved to commit 3f68b16 (about 18:05) and then to 
 The call's project check list is the one of 82319d7, which lacks ``check-handoff-sdc``, so that check, ``check-handoff-sdc-fault``, ``flat-timing-fault`` and, earlier than the call would, the project checks were run by hand in the clone beside the top's sign-off run.
 
 The layout is that of run r20 figure for figure: the engine's SDC is unchanged, and the top's SDC lines added since release 1.0 (the engine view's early derate and the engine SRAM derate) changed no repair in the top's flow.
+It gave **SIGNOFF PASS cone_engine** (28 checks) and **SIGNOFF PASS btag_top** (29 checks), at 23:50 UTC.
 With the SRAMs of the engines at 10%, flat timing passed with the figures of r20.
+The call's own project checks after the top's sign-off had not ended when this record was written; the same checks by hand are below.
+
+The last lines of the top's sign-off run::
+
+    PASS  drc          3 of 3 items passed, 7414 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_event_cycles=257 synth_cells=20901 die_area_um2=84658 core_area_um2=84510 cell_area_um2=5099.5 wire_length_um=5.009e+05 power_mw=158.49 period_ns=1 setup_slack_ns=0.001908 hold_slack_ns=0.008393 timed_endpoints=33444 exceptions=14 excepted_endpoints=348 max_delays_ns=1
+    SIGNOFF PASS btag_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The call
 --------
@@ -23,8 +33,8 @@ The call
      - hold repair stopped at its limit of 15% (RSZ-0060) as in r20; ``eco hold: 26 input port paths under 23.0 ps, 26 cells given a slower flavour``; ECO checks SS setup 1.9 / hold 28.0 ps, TT 144.9 / 16.8 ps, FF 211.9 / 8.4 ps, no slew violation
    * - hand-off SDCs (``scripts/handoff_sdc.sh write`` in ``make handoff``)
      - 12 written, each level, mode and corner, with the native slack at 420 engine and 1,686 top ports
-   * - top sign-off
-     - see below
+   * - top sign-off (``--record``)
+     - **SIGNOFF PASS btag_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record**; setup +1.9 ps, hold +8.4 ps, 158.49 mW, cell area 5,099.5 um2, wire 500,900 um; ``drc`` 7,414 s, ``mutants`` 5,780 s; ``runs/signoff.csv`` unchanged by the record
 
 Flat timing and the hand-off SDCs
 ---------------------------------

@@ -244,12 +244,12 @@ Hold is not judged before the clock tree.
    * - r22
      - both
      - make signoff from a fresh clone with an empty build folder, one call at 82319d7 (the engines' SRAMs at 10% in flat timing, the top's back end on 12 threads), moved to d205e95 during the call (hand-off SDC writer and checks); the project checks by hand beside the top's sign-off
-     - +1.9 (top, ECO check); flat +1.9
+     - +1.9 (top, sign-off); flat +1.9
      - 0
-     - +8.4 (top, ECO check at FF); flat +11.1 (SS), +2.9 (FF)
+     - +8.4 (top, sign-off); flat +11.1 (SS), +2.9 (FF)
      - 0
-     - 0 (engine sign-off's routing and drc passed)
-     - SIGNOFF PASS cone_engine (28); flat timing 124 passed, 2 open (``model_edges`` per interface), ``sram_derate`` passed; hand-off SDCs 12 passed; views: ``model_edges`` per pin passed; the layout of r20 figure for figure
+     - 0 (sign-off's routing and drc passed)
+     - SIGNOFF PASS cone_engine (28) and SIGNOFF PASS btag_top (29; 158.5 mW); flat timing 124 passed, 2 open (``model_edges`` per interface), ``sram_derate`` passed; hand-off SDCs 12 passed; views: ``model_edges`` per pin passed; the layout of r20 figure for figure
      - ``r22_signoff.rst``
 
 Layout pictures of the placed levels: ``cone_engine_placed.png`` and ``btag_top_placed.png``; of the routed levels: ``cone_engine_routed.png`` (r21, the engine of r19 and r20 built again, drawn with the plain legend) and ``btag_top_routed.png`` (r22, the layout of r19 and r20, drawn with the plain legend); of the top's stopped ECO database of run r14: ``btag_top_r14_eco.png``.

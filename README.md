@@ -17,7 +17,7 @@ The RTL is frozen at commit fc25c87 and has not changed since.
 
 These verdicts are release 1.0's (commit bc11aaf, tag `v1.0`, below).
 
-Run r22 built main again in one `make signoff` call from a fresh clone at commit 82319d7, moved to d205e95 during the call (`runs/r22_signoff.rst`). Its top's SDC adds the engine view's early derate and gives the engines' SRAMs the engine SDC's 10% in flat timing; its hand-off writes plain SDCs. The layout came out as r20's, figure for figure. It gave **SIGNOFF PASS cone_engine** (28 checks), and flat timing with the SRAMs at 10%, the hand-off SDC check, the views check and every other project check passed or stayed open only as listed in `signoff/pending`; those checks ran by hand in the clone beside the top's sign-off run, whose verdict is in the run record.
+Run r22 built main again in one `make signoff` call from a fresh clone at commit 82319d7, moved to d205e95 during the call (`runs/r22_signoff.rst`). Its top's SDC adds the engine view's early derate and gives the engines' SRAMs the engine SDC's 10% in flat timing; its hand-off writes plain SDCs. The layout came out as r20's, figure for figure. It gave **SIGNOFF PASS cone_engine** (28 checks) and **SIGNOFF PASS btag_top** (29 checks). Flat timing with the SRAMs at 10%, the hand-off SDC check, the views check and every other project check passed or stayed open only as listed in `signoff/pending`; those checks ran by hand in the clone, on the call's databases, beside the top's sign-off run.
 
 ## Targets and results
 
