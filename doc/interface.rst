@@ -423,9 +423,9 @@ Requests that meet
    * - an ``r2`` or significance-edge write during traffic
      - each track sees the old or the new value, and which one is free, so a host changes them only between events
    * - a vertex-table write in the cycle that a seed is latched
-     - the write takes the port, the read follows in the next cycle from the bin kept in the context, and the jet gets the new entry if it names that bin. At the engine's pins a jet sees a vertex write in its seed's cycle or earlier, and not one a cycle later.
+     - the write takes the port, the read follows in the next cycle from the bin kept in the context, and the jet gets the new entry if it names that bin. At the engine's pins a jet sees every vertex write up to its seed's cycle and none from two cycles after it; whether it sees one in the next cycle is free.
    * - a vertex-table write while a jet is in flight
-     - the jet's term was read when its seed was latched and does not change
+     - the jet's term does not change once read
    * - seeds of an event arrive before, during or after its tracks
      - the order is free; the event starts when both its ``trk_last`` and ``seed_last`` are in
    * - seeds of the next event arrive while this event is broadcast

@@ -382,7 +382,7 @@ Contexts and resets
 Seeds are latched into the two contexts in arrival order, and beats of round k belong to context k mod 2.
 A seed may reach the pins in any cycle from the previous round's last beat to its own first beat, while at most two rounds, its own included, are not yet scored.
 A seed that comes with its first beat is taken by the cone match from the seed register until the context holds it.
-The vertex table is read in the cycle that the seed is latched, and the term ``vb - vl`` is kept with the context.
+The vertex table is read in the cycle that the seed is latched, or as soon as the port is free (table above), and the term ``vb - vl`` is kept with the context.
 A context is released, and its accumulators cleared, when ``jet_sum`` takes its sums at edge 10.
 An empty seed matches no track, and its score carries ``empty`` with the vertex term as its sum.
 
